@@ -1,0 +1,333 @@
+Zaffre-CDE slice: interface
+===========================
+
+This note specifies what is seen at the slice's ports and registers. Times
+are in cycles of the named clock. ``NUM_ENGINES`` is 3 in this revision.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.5 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``smp_data``
+     - in
+     - 48
+     - ``clk``
+     - west
+     - lane k at ``[16k+15:16k]``, I in the upper byte, Q in the lower,
+       two's complement
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - all lanes carry a sample
+   * - ``smp_start``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first beat of a block on all lanes
+   * - ``out_data``
+     - out
+     - 40
+     - ``clk``
+     - east
+     - sample j at ``[20j+19:20j]``, I in the upper 10 bits
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - ``out_data`` carries two samples
+   * - ``out_start``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - first beat of an output block
+   * - ``out_side``
+     - out
+     - 24
+     - ``clk``
+     - east
+     - sideband, zero in this revision
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register port clock, 250 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - request, held until acknowledged
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - south
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - south
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - south
+     - read data, valid with ``reg_ack`` and held until the next
+       acknowledge
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - south
+     - chain inputs; chain 15 is on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - south
+     - chain outputs, low until the chains are stitched
+
+All outputs come straight from flip-flops. ``smp_*`` inputs reach their first
+flip-flops through at most a buffer, since the distributor drives them
+unregistered with 433 ps of the 667 ps cycle already used.
+
+Sample bus
+----------
+
+A block is 320 valid beats from a beat with ``smp_start``; the beats need not
+be consecutive. Lane k's samples belong to engine k. The framing rules of the
+design plan apply: a start inside a block drops the partial block, and a valid
+beat outside a block is dropped. Each error sets its bit in ``ERRORS`` and
+increments ``ERROR_COUNT``.
+
+Output bus
+----------
+
+Each input block gives one output block of 192 samples in 96 beats, in the
+order in which the blocks arrived: lane 0's block, then lane 1's, then lane
+2's for each group of blocks that started together. Beat ``b`` of a block
+carries output samples ``2b`` (bits 19:0) and ``2b + 1`` (bits 39:20).
+``out_start`` is high on beat 0 only. Beats of one block need not be
+consecutive. ``out_valid`` is low and ``out_data`` is zero between beats.
+
+Output sample ``i`` of the block from input block ``x`` is
+
+    ``y[i] = SAT_10(R(IFFT256(P(H * FFT320(8 x)))[i + 32], 1))``
+
+with the stage scaling of the design plan applied inside each transform, ``P``
+the selection of in-band bins, and ``H`` the coefficients in force (see
+collisions below).
+
+At full rate (``smp_valid`` always high, back-to-back blocks) the slice takes
+2.25 new samples and sends 1.8 samples per cycle, measured over whole frames
+of 320 cycles. The latency from the last beat of an input block to the first
+output beat of its block is at most 6 frames (1920 cycles); a block that
+completed just after a frame boundary adds one frame to this and to the blocks
+behind it until the engines go idle.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds all four until it samples ``reg_ack`` high.
+``reg_ack`` is high for exactly one cycle; ``reg_rdata`` is valid in that
+cycle and holds until the next acknowledge. In the cycle after it sees the
+acknowledge, the host either drops ``reg_req`` or presents the next request,
+so back-to-back requests are allowed. The port ignores ``reg_req`` in the cycle
+in which ``reg_ack`` is high.
+
+Every access is carried into the core clock domain with a four-phase
+handshake through two-stage synchronizers, performed there and acknowledged
+back. The address, write data and coefficient staging registers are held
+stable on the ``reg_clk`` side while they are crossed. An access to a register
+takes about 5 ``reg_clk`` cycles; a coefficient access also waits for a free
+cycle of the coefficient RAM.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0CDE0003
+     - ``[31:8]`` 0x0CDE00, ``[7:0]`` ``NUM_ENGINES``
+   * - 0x001
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` busy: a block is in flight in some engine; ``[1]`` block
+       complete and waiting; ``[2]`` some engine clock running
+   * - 0x002
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - sticky: ``[0]`` start_early, ``[1]`` start_missing, ``[2]``
+       overflow; writing 1 clears a bit
+   * - 0x003
+     - ``ERROR_COUNT``
+     - RO, write clears
+     - 0
+     - ``[15:0]`` framing errors, saturating at 0xFFFF
+   * - 0x004
+     - ``BLOCK_COUNT``
+     - RO, write clears
+     - 0
+     - ``[31:0]`` input blocks accepted (groups of ``NUM_ENGINES``), wraps
+   * - 0x005
+     - ``SCRATCH``
+     - RW
+     - 0
+     - ``[31:0]`` no function
+   * - 0x800 + 2m
+     - ``COEF_LO[m]``
+     - RW
+     - none
+     - write: loads the low staging word; read: ``H[m][31:0]``
+   * - 0x801 + 2m
+     - ``COEF_HI[m]``
+     - RW
+     - none
+     - write: ``H[m] = {wdata, staging}`` in every engine; read:
+       ``H[m][63:32]``
+
+``m`` runs from 0 to 255 (0x800 to 0x9FF). Every other address reads zero
+and ignores writes, and is acknowledged like any other. ``ERRORS``,
+``ERROR_COUNT``, ``BLOCK_COUNT``, ``STATUS`` and ``SCRATCH`` live on the core
+side and are cleared by the core reset.
+
+Coefficient format
+~~~~~~~~~~~~~~~~~~
+
+``H[m] = c + js`` is the coefficient of IFFT bin ``m`` (FFT bin ``m`` for
+``m < 128``, ``m + 64`` otherwise), with 1.0 at 2^16. The word holds three
+signed 21-bit terms: ``[20:0] T0 = c``, ``[41:21] T1 = s - c``, ``[62:42] T2
+= c + s``; bit 63 is stored and read back but not used. The terms are used as
+written, so software must keep ``T1 = s - c`` and ``T2 = c + s`` consistent.
+
+A coefficient read returns engine 0's RAM; every engine holds the same word
+because every write is broadcast. A write is acknowledged only after it has
+landed in every engine's RAM.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - coefficient write or read against the multiply's reads
+     - the multiply has priority; the access waits for the next out-of-band
+       or idle cycle of the RAM, at most 8 cycles in a running frame and 2
+       when the engine is stopped
+   * - coefficient write while a block is in flight
+     - bins multiplied before the write use the old ``H[m]``, later bins the
+       new one; a block that starts after the acknowledge uses the new
+       value only
+   * - ``COEF_LO`` write then a read of any address then ``COEF_HI``
+     - the staging word is kept; the high write commits ``{wdata,
+       staging}``
+   * - two ``COEF_HI`` writes without a ``COEF_LO`` write between
+     - both commit the same staging word
+   * - ``ERRORS`` write against a new error of the same bit in the same cycle
+     - the bit stays set (set wins)
+   * - ``ERROR_COUNT`` or ``BLOCK_COUNT`` write against an increment in the
+     - the counter is 0 after the write; the increment is lost
+   * - register accesses against each other
+     - only one access is outstanding; the next is taken in the cycle after
+       the acknowledge, in order
+   * - core reset (``rst_n``) with no access pending
+     - core-side registers, engines and pipelines are cleared; blocks in
+       flight and partly received are lost and never sent; coefficient RAM
+       contents are kept
+   * - core reset while an access is pending
+     - the access waits and is performed once the core reset ends (a write
+       lands, a read returns the value after the reset), then acknowledged; an
+       access already performed and not yet acknowledged is performed again
+   * - register reset (``reg_rst_n``) with an access pending
+     - the access is not acknowledged; if it had reached the core it still
+       completes there (a write lands); the first access after the reset is
+       taken once that handshake has returned to idle
+   * - register reset during traffic
+     - no effect on samples, blocks or the output bus
+   * - either reset: first access after it ends
+     - taken in the first cycle in which ``reg_req`` is high, the port's reset
+       has ended and no earlier handshake is outstanding; it completes
+       normally
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
+synchronized in its own domain by two flip-flops and then held for four more
+cycles of that clock, so the shortest pulse that is always seen is two cycles
+of its clock (1.4 ns for ``rst_n``, 8 ns for ``reg_rst_n``). The core reset
+acts after about 3 cycles and ends 6 cycles after ``rst_n`` rises. While it is
+asserted every clock gate is on, so a stopped engine is reset too. Neither
+port accepts a transfer while its logic is in reset. Sample beats are taken
+from the eighth rising edge of ``clk`` after ``rst_n`` rises; earlier beats are
+dropped without an error. A register request waits until both resets have
+ended.
