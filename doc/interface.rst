@@ -295,6 +295,7 @@ Where requests meet
    * - ``ERRORS`` write against a new error of the same bit in the same cycle
      - the bit stays set (set wins)
    * - ``ERROR_COUNT`` or ``BLOCK_COUNT`` write against an increment in the
+       same cycle
      - the counter is 0 after the write; the increment is lost
    * - register accesses against each other
      - only one access is outstanding; the next is taken in the cycle after

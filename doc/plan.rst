@@ -7,7 +7,7 @@ slices of a 400G coherent DSP at 72 GBd, dual polarization. It takes three
 three identical overlap-save engines and sends two 10-bit I/Q samples per beat
 at 1.2 samples per symbol. It is built in ASAP7 at 1.5 GHz as one flat level,
 ``cde_slice``, with 36 SRAM macros. The ports and registers are specified in
-the interface specification (doc/interface.rst).
+the interface specification.
 
 Rates and block schedule
 ------------------------
@@ -36,7 +36,7 @@ samples in every 320 valid beats, or 2.25 per cycle at full rate, and sends
   written to the output FIFO nor sent.
 * Each engine counts its real blocks in flight. The count rises at a real
   frame start and falls when the output unit has read the block's last FIFO
-  word. The engine clock stops only when the count is zero and no block is
+  word and that word has left the engine's read register. The engine clock stops only when the count is zero and no block is
   complete, so a block is never left in the pipeline or in the FIFO.
 * The input buffer write port, the block-complete logic, the in-flight count
   and the clock-gate control run on the free-running clock, so the next
@@ -79,7 +79,8 @@ Units
        output FIFO
    * - output unit
      - ``cde_output``
-     - merges the engines in block order and drives the output bus
+     - merges the engines in block order and drives the output bus and the
+       sideband
    * - register port
      - ``cde_regport``
      - request/acknowledge port on ``reg_clk``, crossing to ``clk``,
@@ -95,7 +96,7 @@ Numerics
 --------
 
 All arithmetic is two's complement integer arithmetic and the reference model
-(model/cde_model.py) is bit exact to the RTL. Two operators are used at every
+is bit exact to the RTL. Two operators are used at every
 stage boundary:
 
 * ``R(v, s)`` rounds half up and shifts right: ``(v + 2^(s-1)) >> s`` with an
@@ -269,3 +270,530 @@ followed straight by a register, because the typical-only macro views carry a
 
 Delays of 16 and below are flip-flops. The radix-5 stage writes both of its
 macros with one fixed latency, so a macro never takes two writes in one cycle.
+
+Overlap and block sizing
+------------------------
+
+The equalizer must undo the dispersion of 50 km of standard single-mode
+fibre. At 17 ps/(nm km) near 1550 nm that is 850 ps/nm. The impulse
+response of the fibre is as long as the delay spread across the occupied
+band, which at 72 GBd with a roll-off of 0.2 is 1.2 x 72 = 86.4 GHz.
+"Frequency Domain Equalization with Minimum Complexity in Coherent Optical
+Transmission Systems", Section 4, counts the response in samples as
+``d c / f_c^2`` times the bandwidth times the sample rate, with the symbol
+rate for both. We use the occupied band and our input sample rate.
+
+.. list-table:: Dispersion spread
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - dispersion ``d``
+     - 850 ps/nm
+   * - spread ``d c B / f_c^2`` (``f_c`` = 193 THz, ``B`` = 86.4 GHz)
+     - about 590 ps
+   * - input sample period at 1.5 samples per symbol (108 GS/s)
+     - 9.26 ps
+   * - spread in input samples
+     - about 64
+   * - overlap
+     - 80 samples (741 ps)
+
+The same section requires the transform length to be at least the new
+samples per block plus the response length less one, so the overlap must hold
+the whole combined response. The 16 samples beyond the fibre's 64 hold the
+matched filter's main lobe and nearest side lobes (about 11 symbols) and
+cover fibre whose dispersion is somewhat above nominal. We fold the matched
+filter into the coefficients, as the overlap-add filter of "HLS
+Implementation of a Flexible Resampling Filter Using Chirp-Z Transform With
+Overlap-Add", Section 4.1, does with its root-raised-cosine kernel. The
+discarding of overlapped outputs follows its Section 3.5.2.
+
+The block length follows from three conditions:
+
+* Each engine takes one sample per cycle, and three engines must take 2.25
+  new samples per cycle, so every block is three quarters new and the overlap
+  is a quarter of the block.
+* The output transform keeps 0.8 of the input bins (1.2 over 1.5 samples per
+  symbol) and must be a power of two, so the block is 1.25 times a power of
+  two (160, 320 or 640).
+* The overlap must reach 80 samples.
+
+A 160-point block has only 40 samples of overlap, and a 640-point block
+doubles every memory for twice the overlap we need. We take 320, built as
+5 x 64 in the way the same thesis builds 160 as 5 x 32 (Section 4.2).
+
+.. list-table:: Block sizes
+   :header-rows: 1
+
+   * -
+     - input side
+     - output side
+   * - sample rate
+     - 108 GS/s (1.5 per symbol)
+     - 86.4 GS/s (1.2 per symbol)
+   * - transform
+     - FFT-320
+     - IFFT-256
+   * - block
+     - 320
+     - 256
+   * - overlap
+     - 80
+     - 64, dropped as 32 at each end
+   * - new or kept samples per block
+     - 240
+     - 192
+
+The FFT bins are 108 GHz / 320 = 337.5 MHz apart. The 256 bins that are
+kept span 86.4 GHz, which is exactly the occupied band, so the 64 dropped
+bins carry only noise that the matched filter would remove. The IFFT of the
+kept bins returns samples at 86.4 GS/s, which is the 1.5 to 1.2 samples per
+symbol conversion. The coefficients centre the combined response in the
+block, so it reaches 40 input samples (32 output samples) to each side, and
+the kept outputs are 32 to 223.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - func
+     - 0.6667 ns (1.5 GHz)
+     - 20 ps, 8 ps
+   * - ``reg_clk``
+     - func
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 20 ps, 8 ps
+   * - ``clk`` and ``reg_clk``
+     - shift
+     - 10 ns (100 MHz), both from their own ports
+     - 20 ps, 8 ps
+
+The two domains meet only in ``cde_regport``. The request is synchronized
+into ``clk`` and the acknowledge back into ``reg_clk``, while the address,
+write data and coefficient staging registers are held stable on the
+``reg_clk`` side.
+
+Resets
+~~~~~~
+
+* ``rst_n`` and ``reg_rst_n`` are synchronized in their own domains by
+  ``cde_reset_sync`` and then held four more cycles. Every flop behind them
+  uses the synchronous reset that results, because the ASAP7 scan flops have
+  no asynchronous reset.
+* Every clock gate is forced on while its domain's synchronized reset is
+  asserted. A stopped engine therefore sees clock edges during reset and
+  clears its frame counters, tags and FIFO flags.
+* Only handshake flops are reset in the crossing. Address, data and the
+  staged coefficient word are not, so a reset on one side never changes a
+  value that the other side is about to use.
+
+A core reset alone clears the engines, the input and output units and the
+core-side registers. Blocks in flight or partly received are lost, and the
+coefficient RAMs keep their contents. A register access that is pending is
+performed once the core reset ends and is then acknowledged. A register
+reset alone clears only the ``reg_clk`` side of the port. Samples and the
+output bus carry on, a pending access is not acknowledged, and an access that
+had already reached the core completes there. The exact outcomes, the
+shortest reset pulse and the first access after each reset are specified in
+the interface specification, sections "Where requests meet" and "Resets".
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+* ``func`` has ``scan_en`` low. ``shift`` has ``scan_en`` high, and both
+  clocks run at 100 MHz from their ports.
+* Full scan with 16 chains. Chains 0 to 14 are on ``clk`` and are balanced
+  by location, five to an engine band, with the input and output unit flops
+  joining the chains of the nearest band. Chain 15 holds the ``reg_clk``
+  flops of the register port, so no chain mixes clocks.
+* Every clock gate is an ICG cell behind ``cde_clock_gate`` with its test
+  enable on ``scan_en``, so every gate is open in shift.
+
+Clock gates
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enabled when
+     - gates
+   * - IFFT advance
+     - the IFFT advances (256 of the 320 cycles of a frame)
+     - the IFFT pipeline, its SRAMs and its boundary registers
+   * - engine
+     - a block is in flight or complete in that engine
+     - the engine's FFT, multiply, reorder, IFFT and output FIFO
+   * - SRAM port
+     - the port has an access in that cycle
+     - the clock pin of that SRAM port, inside its wrapper
+   * - coefficient branch
+     - the engine gate is on or a register access is pending
+     - the coefficient RAM and its write-slot logic
+
+The input buffer write port, the block-complete logic, the in-flight count,
+the gate control and the output unit stay on the free-running clock. The
+gates nest. Each SRAM port gate sits below the gate of the logic that uses
+that port, or on the free-running clock for the input buffer's write port.
+
+Floorplan
+---------
+
+We size the core from the first estimate of the logic and the macros.
+Utilization is the standard-cell area (taps, fill and decap aside) over the
+placeable area, which is the core less the macros, their halos and the hard
+placement blockages. It is measured after scan insertion and before timing
+repair, by the project's own utilization script, next to the sign-off
+command's figure, which counts the macros.
+
+.. list-table:: Macro area per engine
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um²)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 1,124
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 3
+     - 702
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 2
+     - 204
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 702
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2
+     - 702
+   * - total
+     -
+     - 12
+     - 3,434
+
+.. list-table:: Core size
+   :header-rows: 1
+
+   * - item
+     - area (um²)
+   * - standard cells, first estimate
+     - 11,500
+   * - placeable area at 59%
+     - 19,500
+   * - macros (three engines)
+     - 10,300
+   * - 2 um halos
+     - 4,950
+   * - core
+     - 34,750
+   * - outline at 1.5:1
+     - about 228 x 152 um
+
+Separate 2 um rings around the 36 macros would cover about 6,360 um². The
+macros of one stage sit side by side in their band, one halo width apart, so
+neighbouring rings share the gap and 4,950 um² remain. The outline is set
+again from the first synthesized netlist and frozen at RTL freeze. In that
+outline the drop's 8% more logic lands at about 64% (11,500 x 1.08 over the
+19,400 um² placeable in a 228 x 152 um core).
+
+Arrangement
+~~~~~~~~~~~
+
+* Data flows west to east. The input unit is a strip along the west edge and
+  the output unit a strip along the east edge. The register port sits at the
+  east end of the south edge.
+* Three horizontal engine bands of about 50 um, engine 0 at the south.
+* Macro columns by stage, west to east: input buffers, radix-5 feedback with
+  the FFT delay line, coefficients with reorder, IFFT delay lines, output
+  FIFO. In each column an engine's macros lie in its own band.
+* The columns take about 138 um of the 228 um width with their halos. The
+  rest holds the two edge strips and the logic between the columns.
+* Macros keep their M4 pin edge facing the logic that uses them, unrotated
+  or mirrored about the y axis only. Two macros of a stage stand back to back
+  where they share a gap, pin edges outward.
+* Halos and soft blockages keep the mouths of the macro channels free of
+  unrelated logic.
+* Beside each engine's multiply we keep a region of about 10 x 48 um under a
+  soft blockage for the timing-error estimator. The estimator's 310 um² of
+  cells per engine fill it at about 64%.
+* The one-word delay stage of each transform is placed compactly, next to
+  the stage that feeds it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - placement
+   * - west
+     - M4
+     - ``smp_data``, ``smp_valid``, ``smp_start``
+     - lane k inside band k, ``smp_valid`` and ``smp_start`` in the middle
+       of band 1
+   * - east
+     - M4
+     - ``out_data``, ``out_valid``, ``out_start``, ``out_side``
+     - one group centred on the edge, ``out_side`` at fixed positions from
+       the base revision on
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - middle of the edge
+   * - south
+     - M5
+     - ``reg_*``
+     - east end, over the register port
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - west half
+
+Signals route on M1 to M7. M8 and M9 carry only the power grid.
+
+Power grid
+----------
+
+We derive the grid from an estimate of the current, because no power figure
+from a run exists yet. The estimate is about 4 W/mm² over the core, with the
+36 SRAMs at 2 mW each (72 mW) inside it. SRAM power and every IR figure that
+rests on it are estimates.
+
+.. list-table:: Current estimate
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core power, 4 W/mm² over 228 x 152 um
+     - about 140 mW
+   * - current per rail at 0.63 V (at 0.7 V)
+     - 220 mA (200 mA)
+   * - current density at 0.63 V
+     - 6.35 uA/um²
+   * - static drop limit per rail, 2.5% of 0.63 V
+     - 15.75 mV
+
+The chip grid is modeled as feed points on our M9 straps where the chip's
+next power layer crosses them, 20 um apart along each strap and never
+closer. The integration notes make this spacing a requirement on the chip.
+The 2.5% covers the drop from those points down to the cell rails.
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch per net (um)
+     - fed from
+     - signal tracks lost
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     - 0.54
+     - M5, every 5.4 um
+     - none (cell rails)
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 (2.16 over macros)
+     - M6, every 5.4 um
+     - 7%
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - M7, every 10.8 um
+     - 14%
+   * - M7
+     - vertical
+     - 0.288
+     - 10.8
+     - M8, every 10.8 um
+     - 7%
+   * - M8
+     - horizontal
+     - 0.5
+     - 10.8
+     - M9, every 10.8 um
+     - supply only
+   * - M9
+     - vertical
+     - 1.0
+     - 10.8
+     - chip, every 20 um
+     - supply only
+
+* The M5 and M6 straps carry the current of the cell rails. Over each SRAM
+  the M5 straps tighten to 2.16 um and connect to the macro's M4 supply pins,
+  which form the macro grid.
+* M6 and M8 both run horizontal, so a grid of M5, M6, M8 and M9 alone never
+  connects M6 to M8. The M7 straps make that connection, and their tracks are
+  taken out of the signal budget of M7.
+* M8 and M9 are supply straps only. Their resistance is set from the
+  extraction rules, since the kit's layer RC table stops at M7.
+
+Each layer is treated as a line loaded uniformly by the layer below and fed
+at both ends by the layer above, so its largest drop is ``i r L^2 / 8``, with
+``i`` the current per unit length, ``r`` the resistance per unit length and
+``L`` the distance between feeds. The via drops use the kit's resistance per
+cut and the cuts that fit each crossing.
+
+.. list-table:: Drop budget per rail (estimate)
+   :header-rows: 1
+
+   * - part
+     - drop (mV)
+   * - M9 between feed points
+     - 1.22
+   * - M8
+     - 0.68
+   * - M7
+     - 1.39
+   * - M6
+     - 0.66
+   * - M5
+     - 0.47
+   * - M1 and M2 rails
+     - 0.19
+   * - via stacks
+     - 1.42
+   * - average total
+     - 6.03
+   * - local addition at the smallest SRAM (3.2 mA over 102 um²)
+     - about 4
+   * - margin against 15.75 mV
+     - about 5.7
+
+The sheet resistances behind these figures are about 0.55 ohm per square on
+M1 and M2, 0.45 on M5, 0.38 on M6 and M7, and 0.35 on M8 and M9. The grid
+is checked first by an IR analysis on the placed database and then by the
+sign-off command's ir check.
+
+SRAM power model
+~~~~~~~~~~~~~~~~
+
+The kit's SRAM Liberty files carry an internal energy of 1.345 pJ on each
+edge of every clock pin, which is about 4 mW per clock pin at 1.5 GHz. The
+sign-off command adds ``macro_mw`` on top, so a busy two-port macro would
+count about 10 mW instead of the 2 mW that the limit assumes. Sign-off
+therefore reads our own timing views of the five SRAM masters, with the
+clock-pin internal power removed and the timing unchanged, and ``macro_mw``
+adds 2 mW per macro.
+
+Clock tree
+----------
+
+* ``clk`` enters at the middle of the south edge. Its trunk runs north to
+  the centre of the core and branches to the three engine bands, the west
+  strip and the east strip. The middle of the south edge is about equally far
+  from the west and east port registers.
+* The engine gates sit at the root of each band's branch, and the IFFT and
+  SRAM gates below them, close to the logic and macros they drive.
+* The SRAM clock pins are tapped about 50 ps ahead of the flops that drive
+  their inputs. The flops' own clock-to-output and wire then cover the
+  macros' 50 ps hold, so none of the about 2,100 SRAM inputs needs a chain of
+  hold buffers. The flop-to-SRAM paths have the setup margin for this, and
+  the SRAM-to-flop paths gain the same 50 ps.
+* The tree brings the port registers on the west, east and south edges
+  within 30 ps of the mean arrival of their clock.
+* ``reg_clk`` runs from the middle of the south edge to the register port at
+  its east end and has a local tree there. It drives only the register
+  port's ``reg_clk`` side and scan chain 15.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - sample bus pin to first flop
+     - 213 ps
+     - 666.7 - 433 - 20, for the input buffer, the wire and the first
+       flop's setup, less OCV
+   * - output flop to ``out_*`` pin
+     - 347 ps
+     - 666.7 - 300 - 20
+   * - register port, in and out
+     - 2.38 ns
+     - 4.0 - 1.6 - 0.02
+   * - SRAM read to first flop
+     - about 380 ps
+     - 666.7 - 218 x 1.1 - 20, less the flop's setup and OCV, before the
+       50 ps of the early SRAM clock
+   * - flop to SRAM input
+     - 50 ps setup, 50 ps hold
+     - the hold is covered by the early SRAM clock
+   * - port registers' clock arrival
+     - within 30 ps of the mean
+     - inside the sign-off command's 30 ps or 5% of the period (33 ps)
+   * - placed WNS before routing
+     - within 5% of the period (33 ps on ``clk``)
+     - with scan flops, clock gates, OCV and uncertainty
+
+The first flops of the sample bus sit within a few micrometres of the west
+pins, and the write logic for the three input buffers is the next stage. The
+register port's input paths are single flops near the south pins.
+
+Sizing
+------
+
+* ``NUM_ENGINES`` is planned at 3, with 2 as the lowest value. The sample
+  bus width follows it, as do the throughput goals (0.75 new samples in and
+  0.6 out per cycle for each engine).
+* Cells are counted at the first synthesis, made with the settings that
+  close timing. The placed-instance count that follows (with scan, clock
+  tree and hold buffers) is compared with the planned 82,000 placed
+  instances. ``NUM_ENGINES`` is then set within its range to come nearest
+  and fixed before the pins are placed.
+* The sign-off command fits about 110,000 synthesized cells in one level.
+  The drop adds about 8%, so three engines must stay below about 100,000
+  synthesized cells in the base. Above that we harden ``cde_engine`` as its
+  own partition rather than cut an engine.
+
+Final drop
+----------
+
+The final RTL drop adds a frequency-domain timing-error estimator to each
+engine. It correlates roll-off bins one symbol rate apart, after the
+coefficient multiply, and accumulates the products over the block. The
+result is sent on ``out_side`` with the block's output.
+
+* The roll-off band runs from 0.8 to 1.2 times half the symbol rate, 28.8 to
+  43.2 GHz, which is bins 86 to 127 and their mirror images. One symbol rate
+  is 72 GHz / 337.5 MHz = 213.33 bins.
+* We pair bins exactly 213 apart, which keeps both bins of every pair in
+  band (bin ``k`` with FFT index ``k + 107``). The third of a bin that is
+  missing, taken at the block's time centre (sample 160 of 320), gives every
+  pair the same phase of 2 pi x (1/3) x 160 / 320, about 60 degrees. One
+  constant complex product per engine removes it from the block sum.
+* The estimator adds about 8% more logic and no macros or pins. Its format on
+  ``out_side`` is fixed with the final revision. The base revision ties
+  ``out_side`` to zero.
+* The final revision runs the flow in the base revision's frozen outline,
+  with the same pin and macro placement, and uses the room kept beside each
+  multiply. The DEFs of the two revisions are compared to show that the
+  outline and pins are identical.

@@ -1,0 +1,179 @@
+Zaffre-CDE slice: integration notes
+===================================
+
+``cde_slice`` is one of the 64 chromatic dispersion equalizer slices of the
+DSP, 32 per polarization. It takes three 8-bit I/Q samples per ``clk`` cycle
+from the distributor on its west edge and sends two 10-bit I/Q samples per
+beat to the MIMO equalizer on its east edge. It is a hard block in ASAP7,
+about 228 x 152 um, with a register port and the scan pins on its south
+edge. This revision has ``NUM_ENGINES`` = 3, which the ``ID`` register
+reports. The ports and registers are specified in the interface
+specification, and the floorplan in the design plan, section "Floorplan".
+
+Pins
+----
+
+The outline and every pin position are the same in the base and the final
+revision. Exact coordinates are in the pin order file delivered with each
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - position
+   * - west
+     - M4
+     - ``smp_data[0]`` to ``smp_data[47]`` from the south, with
+       ``smp_valid`` and ``smp_start`` between ``smp_data[23]`` and
+       ``smp_data[24]``
+     - lane k (``smp_data[16k+15:16k]``) inside engine band k, engine 0 at
+       the south
+   * - east
+     - M4
+     - ``out_data[0]`` to ``out_data[39]``, ``out_valid``, ``out_start``,
+       ``out_side[0]`` to ``out_side[23]``, from the south
+     - one group centred on the edge
+   * - south
+     - M5
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i = 0 to 15,
+       from the west
+     - west half
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - middle of the edge
+   * - south
+     - M5
+     - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``reg_addr[11]``,
+       ``reg_wdata[0]`` to ``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]``
+       to ``reg_rdata[31]``, from the west
+     - east end
+
+The slice uses M1 to M7 for signals and M8 and M9 for its power grid, so the
+chip routes no signal across it.
+
+Sample and output buses
+-----------------------
+
+The distributor's last steering level drives the sample bus without a
+register, because the DSP's latency budget has no spare cycle. The slice
+takes this into account with its first flops within a few micrometres of the
+west pins, behind at most a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay (max, min)
+     - condition at the pin
+   * - ``smp_data``, ``smp_valid``, ``smp_start``
+     - 433 ps, 0 ps
+     - driven by a cell no weaker than ``BUFx4_ASAP7_75t_L``
+   * - ``out_data``, ``out_valid``, ``out_start``, ``out_side``
+     - 300 ps, 0 ps
+     - load up to 4 fF
+
+Both delays are taken from the clock edge at the slice's registers (the
+mean clock arrival of ``clk``), so the chip clock tree must be balanced
+against the slice's clock insertion delay, which the Liberty view carries.
+Every output comes straight from a flip-flop.
+
+The output bus carries one 192-sample block per input block, in input block
+order, with ``out_start`` on its first beat. The slice emits 1.8 samples per
+cycle at full input rate, measured over whole frames of 320 cycles, and the
+MIMO equalizer must accept every beat, since the bus has no back-pressure.
+
+``out_side`` is tied to zero in the base revision. After the final drop it
+carries the timing-error estimate of each block, in a format that is
+specified with that revision. Its pins are in place from the base revision
+on, so the neighbour can wire them from the start and ignore them until the
+final revision.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` (250 MHz), asynchronous to ``clk``.
+Its inputs are driven by a cell no weaker than ``BUFx4_ASAP7_75t_L`` and its
+outputs see up to 4 fF.
+
+* Input delay 1.6 ns and output delay 1.6 ns, both from the mean clock
+  arrival of ``reg_clk`` at the port's registers.
+* The host holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``
+  until it samples ``reg_ack`` high. An access takes about 5 ``reg_clk``
+  cycles, and a coefficient access also waits for a free cycle of the
+  coefficient RAM.
+* Coefficient writes are broadcast to every engine and acknowledged only
+  after they have landed in all of them.
+
+Clocks, resets and scan
+-----------------------
+
+* ``clk`` is 1.5 GHz and ``reg_clk`` 250 MHz. In scan shift both run at
+  100 MHz from the same ports, with 4.0 ns input and output delay at every
+  pin (40% of the shift period).
+* ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is
+  synchronized inside the slice. Either can be asserted alone. The shortest
+  pulse and what each reset does are given in the interface specification,
+  section "Resets".
+* ``scan_en`` high selects shift and opens every clock gate. There are 16
+  chains. Chains 0 to 14 are on ``clk`` and chain 15 on ``reg_clk``, so the
+  tester must pulse both clocks while shifting. ``scan_out`` is driven low
+  until the chains are stitched, and the chain lengths are in each
+  revision's netlist.
+
+Power
+-----
+
+The slice has one supply pair, ``VDD`` and ``VSS``, at 0.63 V to 0.7 V. Its
+current is estimated at about 220 mA per rail at 0.63 V, with each SRAM
+modeled at 2 mW. This is an estimate until the sign-off power check of a
+routed revision gives the figure.
+
+The top of the slice grid is vertical M9 straps, 1.0 um wide at a pitch of
+10.8 um per net. The chip must connect its next power layer to every one of
+these straps at points no more than 20 um apart along the strap. The slice's
+IR analysis feeds its grid at exactly that spacing and no closer, so a denser
+chip grid only adds margin. The slice's limit of 2.5% static drop per rail
+counts from these points down. The chip's own drop to them adds to it and
+belongs to the chip's budget.
+
+Hand-off
+--------
+
+Each revision, base and final, is delivered as the following set, built by
+the Makefile from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - routed database
+     - the placed and routed design, for ECOs and for chip-level analysis
+   * - GDS
+     - the layout, merged with the kit's standard-cell layouts
+   * - LEF
+     - the abstract: outline, pins, obstructions and the M9 supply straps
+   * - Liberty
+     - a timing model of the ports at the slow and fast corners, with the
+       clock insertion delays
+   * - netlist
+     - the routed Verilog netlist with scan stitched
+   * - SPEF
+     - parasitics extracted from the routed database
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes
+   * - timing reports
+     - setup and hold in every mode at the slow and fast corners, with port
+       budgets and the skew at port registers
+   * - IR reports
+     - static drop per rail with the feed points above. SRAM power and the
+       drop that rests on it are estimates.
+   * - pin order
+     - every pin with its edge, layer and coordinates
+
+The final revision is delivered with a comparison of its DEF with the base
+revision's, showing that the outline and pins are identical.
