@@ -214,6 +214,29 @@ conjugate twiddles ``W256^(-i 128 / D)`` after stages 1 to 7. There is no
 ``1/256`` factor beyond the stage shifts. Its output at advance step ``j`` is
 sample ``n = bitrev8(j)``.
 
+Rounding points
+~~~~~~~~~~~~~~~
+
+* A radix-2 stage rounds and saturates both the sum and the difference. A
+  twiddle then multiplies the rounded difference and rounds again.
+* Quarter-turn twiddles inside a ROM table (``c = 0``, ``s = -1024`` or
+  ``+1024``) give the same result through the multiplier as a swap and
+  negation, ``-(-2048)`` saturating to 2047 in both.
+* The trivial twiddles after FFT stage 5 and IFFT stage 7 add no rounding of
+  their own.
+* The radix-5 sums and the coefficient products are exact before their
+  rounding (25 and 34 bits).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model (``cde_model`` in model/) implements every operator above on
+integers and writes the testbench vectors into tests/cases/. On a 16QAM signal
+through 50 km of standard fibre (17 ps/nm/km), sampled at 1.5 samples per
+symbol with 32 LSB RMS per component at the 8-bit input, its output must come
+within an SNR of 33 dB or more of a floating-point overlap-save equalizer with
+the same structure and coefficients, taken over the kept samples.
+
 Output FIFO and output order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
