@@ -1,0 +1,44 @@
+include = "signoff/cde_slice.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/cde_slice.v"
+def = "build/place/cde_slice.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cde_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cde_slice_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
