@@ -6,6 +6,7 @@
     "rtl/cde_clock_gate.sv",
     "rtl/cde_cmul3.sv",
     "rtl/cde_coef_multiply.sv",
+    "rtl/cde_constant_twiddle.sv",
     "rtl/cde_engine.sv",
     "rtl/cde_fft320.sv",
     "rtl/cde_ifft256.sv",

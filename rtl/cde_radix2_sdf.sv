@@ -200,59 +200,78 @@ module cde_radix2_sdf #(
   // OUTPUT
   generate
     if (TWIDDLE_POINTS > 0) begin : g_twiddle
-      // The exponent is looked up TWIDDLE_LATENCY positions ahead of the
-      // butterfly output, so the terms meet the value at the multiplier.
-      // The lookahead count restarts with in_start, which is early enough
-      // because a frame opens with DELAY sums that take exponent 0.
-      localparam int STEP = TWIDDLE_POINTS / (2 * DELAY);
-      localparam int EIGHTH = TWIDDLE_POINTS / 8;
-      localparam int EXPONENT_WIDTH = $clog2(TWIDDLE_POINTS);
-      localparam int OFFSET_WIDTH = $clog2(EIGHTH);
+      logic [CMUL3_LATENCY-1:0] start_delay;
+      logic [CMUL3_LATENCY-1:0] tag_delay;
 
-      logic [COUNT_WIDTH-1:0]    ahead_last;
-      logic [COUNT_WIDTH-1:0]    ahead;
-      logic [EXPONENT_WIDTH-1:0] exponent;
-      logic [2:0]                octant;
-      logic [5:0]                offset;
-      logic [11:0]               term0;
-      logic [11:0]               term1;
-      logic [11:0]               term2;
-      logic [CMUL3_LATENCY-1:0]  start_delay;
-      logic [CMUL3_LATENCY-1:0]  tag_delay;
+      if (DELAY == 4 || DELAY == 8) begin : g_constant
+        // Stages of delay 4 and 8 see only W8 or W16 twiddles, which are
+        // cheaper as constant multiples than as a table and three products.
+        // The exponent is registered beside the butterfly output.
+        logic [COUNT_WIDTH-2:0] exponent;
 
-      assign ahead = in_start ? COUNT_WIDTH'(TWIDDLE_LATENCY) : ahead_last + 1'b1;
-      assign exponent = ahead[COUNT_WIDTH-1] ? '0 : EXPONENT_WIDTH'(ahead) * EXPONENT_WIDTH'(STEP);
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          ahead_last <= '0;
-        end else begin
-          ahead_last <= ahead;
+        always_ff @(posedge clk) begin
+          exponent <= second_half ? '0 : position[COUNT_WIDTH-2:0];
         end
+
+        cde_constant_twiddle #(.POINTS(2 * DELAY), .INVERSE(INVERSE)) u_multiply (
+          .clk      (clk),
+          .index    (exponent),
+          .data_in  (butterfly_out),
+          .data_out (out_data)
+        );
+      end else begin : g_table
+        // The exponent is looked up TWIDDLE_LATENCY positions ahead of the
+        // butterfly output, so the terms meet the value at the multiplier.
+        // The lookahead count restarts with in_start, which is early enough
+        // because a frame opens with DELAY sums that take exponent 0.
+        localparam int STEP = TWIDDLE_POINTS / (2 * DELAY);
+        localparam int EIGHTH = TWIDDLE_POINTS / 8;
+        localparam int EXPONENT_WIDTH = $clog2(TWIDDLE_POINTS);
+        localparam int OFFSET_WIDTH = $clog2(EIGHTH);
+
+        logic [COUNT_WIDTH-1:0]    ahead_last;
+        logic [COUNT_WIDTH-1:0]    ahead;
+        logic [EXPONENT_WIDTH-1:0] exponent;
+        logic [2:0]                octant;
+        logic [5:0]                offset;
+        logic [11:0]               term0;
+        logic [11:0]               term1;
+        logic [11:0]               term2;
+
+        assign ahead = in_start ? COUNT_WIDTH'(TWIDDLE_LATENCY) : ahead_last + 1'b1;
+        assign exponent = ahead[COUNT_WIDTH-1] ? '0 : EXPONENT_WIDTH'(ahead) * EXPONENT_WIDTH'(STEP);
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            ahead_last <= '0;
+          end else begin
+            ahead_last <= ahead;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          octant <= exponent[EXPONENT_WIDTH-1:OFFSET_WIDTH];
+          offset <= 6'(exponent[OFFSET_WIDTH-1:0]);
+        end
+
+        cde_twiddle_rom #(.POINTS(TWIDDLE_POINTS), .INVERSE(INVERSE)) u_rom (
+          .clk    (clk),
+          .octant (octant),
+          .offset (offset),
+          .term0  (term0),
+          .term1  (term1),
+          .term2  (term2)
+        );
+
+        cde_cmul3 #(.DATA_WIDTH(12), .TERM_WIDTH(12), .SHIFT(TWIDDLE_SHIFT)) u_multiply (
+          .clk      (clk),
+          .data_in  (butterfly_out),
+          .term0    (term0),
+          .term1    (term1),
+          .term2    (term2),
+          .data_out (out_data)
+        );
       end
-
-      always_ff @(posedge clk) begin
-        octant <= exponent[EXPONENT_WIDTH-1:OFFSET_WIDTH];
-        offset <= 6'(exponent[OFFSET_WIDTH-1:0]);
-      end
-
-      cde_twiddle_rom #(.POINTS(TWIDDLE_POINTS), .INVERSE(INVERSE)) u_rom (
-        .clk    (clk),
-        .octant (octant),
-        .offset (offset),
-        .term0  (term0),
-        .term1  (term1),
-        .term2  (term2)
-      );
-
-      cde_cmul3 #(.DATA_WIDTH(12), .TERM_WIDTH(12), .SHIFT(TWIDDLE_SHIFT)) u_multiply (
-        .clk      (clk),
-        .data_in  (butterfly_out),
-        .term0    (term0),
-        .term1    (term1),
-        .term2    (term2),
-        .data_out (out_data)
-      );
 
       always_ff @(posedge clk) begin
         if (rst) begin

@@ -13,6 +13,7 @@ ARITHMETIC="$ROOT/rtl/cde_pkg.sv $ROOT/rtl/cde_saturate.sv $ROOT/rtl/cde_cmul3.s
 TRANSFORMS="$ARITHMETIC
   $ROOT/rtl/cde_twiddle_table.sv
   $ROOT/rtl/cde_twiddle_rom.sv
+  $ROOT/rtl/cde_constant_twiddle.sv
   $ROOT/rtl/cde_radix2_sdf.sv
   $ROOT/rtl/cde_radix5_sdf.sv
   $ROOT/rtl/cde_fft320.sv
@@ -52,6 +53,12 @@ run() {
 
 run cmul3_12 cmul3_tb "-GTERM_WIDTH=12 -GSHIFT=10" $ARITHMETIC "$ROOT/tests/unit/cmul3_tb.sv"
 run cmul3_21 cmul3_tb "-GTERM_WIDTH=21 -GSHIFT=16" $ARITHMETIC "$ROOT/tests/unit/cmul3_tb.sv"
+for points in 8 16; do
+  run "twiddle${points}_forward" constant_twiddle_tb "-GPOINTS=$points -GINVERSE=0" $ARITHMETIC \
+    "$ROOT/rtl/cde_constant_twiddle.sv" "$ROOT/tests/unit/constant_twiddle_tb.sv"
+  run "twiddle${points}_inverse" constant_twiddle_tb "-GPOINTS=$points -GINVERSE=1" $ARITHMETIC \
+    "$ROOT/rtl/cde_constant_twiddle.sv" "$ROOT/tests/unit/constant_twiddle_tb.sv"
+done
 run fft320 fft320_tb "" $TRANSFORMS "$ROOT/tests/unit/fft320_tb.sv"
 run ifft256 ifft256_tb "" $TRANSFORMS "$ROOT/tests/unit/ifft256_tb.sv"
 

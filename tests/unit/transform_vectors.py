@@ -62,6 +62,27 @@ def write_products(folder, term_width, shift, generator):
     (folder / ("cmul3_%d_out.hex" % term_width)).write_text("\n".join(outputs) + "\n")
 
 
+def write_twiddles(folder, generator):
+    """Every exponent of the W8 and W16 stages, on the extremes and on random data."""
+    edges = (-2048, -2047, -1, 0, 1, 2047)
+    for delay in (4, 8):
+        for inverse in (False, True):
+            terms = cde_model.w256_twiddle_terms(delay) if inverse else cde_model.w64_twiddle_terms(delay)
+            inputs = []
+            outputs = []
+            for index in range(delay):
+                samples = [(a, b) for a in edges for b in edges]
+                samples += [(generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+                            for _ in range(256 - len(samples))]
+                for sample in samples:
+                    product = cde_model.complex_multiply(np.array(sample, dtype=np.int64), terms[index], 10)
+                    inputs.append("%07x" % ((index << 24) | cde_model.pack_sample(sample, 12)))
+                    outputs.append("%06x" % cde_model.pack_sample(product, 12))
+            name = "twiddle%d_%s" % (2 * delay, "inverse" if inverse else "forward")
+            (folder / (name + "_in.hex")).write_text("\n".join(inputs) + "\n")
+            (folder / (name + "_out.hex")).write_text("\n".join(outputs) + "\n")
+
+
 def main():
     folder = pathlib.Path(sys.argv[1])
     frames = int(sys.argv[2])
@@ -74,6 +95,7 @@ def main():
         write(folder / (name + "_out.hex"), np.concatenate(outputs))
     write_products(folder, 12, 10, generator)
     write_products(folder, 21, 16, generator)
+    write_twiddles(folder, generator)
 
 
 if __name__ == "__main__":
