@@ -17,10 +17,10 @@ module cde_block_control (
 
   localparam int FRAME_LENGTH = 320;
 
-  // The input unit can't overtake the reader, since it writes at most one
-  // sample a cycle and starts behind it, so a slot is handed back a fifth of
-  // the way into its frame. Holding it to the end of the frame would leave no
-  // margin for a block that waits a frame after a late completion.
+  // A slot is handed back a fifth of the way into its read frame. The input
+  // unit can't overtake the reader, since it writes at most one sample a
+  // cycle and starts behind it. Held to the end of the frame, a slot that was
+  // read a frame late would still be busy when its next block starts.
   localparam int RELEASE_PHASE = 64;
 
   logic [8:0] phase;
@@ -30,6 +30,8 @@ module cde_block_control (
 
   // BLOCK QUEUE
   logic [1:0] queue_slot [3];
+  logic [1:0] queue_write;      // ring positions
+  logic [1:0] queue_read;
   logic [1:0] queue_count;
   logic       frame_start;
   logic       take;
@@ -41,21 +43,32 @@ module cde_block_control (
     if (rst) begin
       queue_count <= '0;
     end
-    else begin
-      queue_count <= queue_count + 2'(in_done) - 2'(take);
+    else if (in_done && !take) begin
+      queue_count <= queue_count + 2'd1;
+    end
+    else if (take && !in_done) begin
+      queue_count <= queue_count - 2'd1;
     end
   end
 
-  // A new slot goes in behind the last entry, which moves down one place
-  // when the head is taken in the same cycle.
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
-      if (in_done && (take ? queue_count == 2'(index + 1) : queue_count == 2'(index))) begin
-        queue_slot[index] <= in_done_slot;
+    if (rst) begin
+      queue_write <= '0;
+      queue_read <= '0;
+    end
+    else begin
+      if (in_done) begin
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
       end
-      else if (take && index < 2) begin
-        queue_slot[index] <= queue_slot[index + 1];
+      if (take) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_done) begin
+      queue_slot[queue_write] <= in_done_slot;
     end
   end
 
@@ -104,7 +117,7 @@ module cde_block_control (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      frame_slot <= queue_slot[0];
+      frame_slot <= queue_slot[queue_read];
     end
   end
 
@@ -140,8 +153,11 @@ module cde_block_control (
     if (rst) begin
       in_flight <= '0;
     end
-    else begin
-      in_flight <= in_flight + 4'(take) - 4'(retire);
+    else if (take && !retire) begin
+      in_flight <= in_flight + 4'd1;
+    end
+    else if (retire && !take) begin
+      in_flight <= in_flight - 4'd1;
     end
   end
 

@@ -6,7 +6,7 @@ module cde_coef_multiply
   input  logic        coef_clk,       // RAM branch, also on while an access is pending
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        engine_enable,  // engine clock edge at the end of this cycle
+  input  logic        engine_run,     // engine clock edge at the end of this cycle
   input  logic        fft_start,
   input  logic        fft_tag,
   input  logic [23:0] fft_data,
@@ -98,7 +98,7 @@ module cde_coef_multiply
   logic          multiply_read;
   logic          grant;
 
-  assign multiply_read = in_band & engine_enable;
+  assign multiply_read = in_band & engine_run;
   assign grant = (access_state == ACCESS_IDLE) & coef_req & ~multiply_read;
   assign coef_active = (access_state != ACCESS_IDLE);
 

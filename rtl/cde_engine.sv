@@ -124,6 +124,9 @@ module cde_engine (
   );
 
   // COEFFICIENT MULTIPLY
+  // The multiply is told of engine edges by run alone. Every flop that this
+  // steers is cleared in reset anyway, and it keeps the reset tree out of the
+  // RAM request paths.
   logic        product_valid;
   logic [7:0]  product_index;
   logic        product_start;
@@ -135,7 +138,7 @@ module cde_engine (
     .coef_clk      (coef_clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .engine_enable (engine_enable),
+    .engine_run    (run),
     .fft_start     (fft_out_start),
     .fft_tag       (fft_out_tag),
     .fft_data      (fft_out_data),

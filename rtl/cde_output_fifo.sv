@@ -32,7 +32,7 @@ module cde_output_fifo (
     return {keep, 6'(position / 8'd3), 2'(position % 8'd3)};
   endfunction
 
-  // R(x, 1) and SAT_10 on each component.
+  // Rounds off one bit, half up, and saturates to 10 bits.
   function automatic logic [9:0] output_round(input logic [11:0] value);
     logic [12:0] sum;
     logic [11:0] shifted;
@@ -94,6 +94,8 @@ module cde_output_fifo (
   logic        write_half;
   logic        wr_en;
   logic [6:0]  wr_addr;
+  logic [19:0] wr_sample;
+  logic [2:0]  wr_lane;       // one-hot
   logic [63:0] wr_data;
   logic [63:0] wr_mask;
   logic [8:0]  place;
@@ -116,17 +118,19 @@ module cde_output_fifo (
     end
   end
 
+  // The sample is offered in all three lanes and the mask picks one. Each
+  // data and lane flop fans out to its pins directly, which still drives the
+  // macro straight from registers.
   always_ff @(posedge clk) begin
     if (capture_valid) begin
       wr_addr <= {write_half, place[7:2]};
-      wr_data <= {4'd0, capture_sample, capture_sample, capture_sample};
-      case (place[1:0])
-        2'd0:    wr_mask <= {44'd0, {20{1'b1}}};
-        2'd1:    wr_mask <= {24'd0, {20{1'b1}}, 20'd0};
-        default: wr_mask <= {4'd0, {20{1'b1}}, 40'd0};
-      endcase
+      wr_sample <= capture_sample;
+      wr_lane <= 3'b001 << place[1:0];
     end
   end
+
+  assign wr_data = {4'd0, wr_sample, wr_sample, wr_sample};
+  assign wr_mask = {4'd0, {20{wr_lane[2]}}, {20{wr_lane[1]}}, {20{wr_lane[0]}}};
 
   // READ REQUEST
   logic       rd_en;

@@ -7,35 +7,14 @@ TESTS=${TESTS:-"burst gaps late errors coef reset stress"}
 
 mkdir -p "$BUILD"
 
+# The bench and the package are named; every other module is found by name
+# in rtl/ and in the macro models.
 SOURCES="$ROOT/rtl/cde_pkg.sv
-  $ROOT/rtl/cde_saturate.sv
-  $ROOT/rtl/cde_cmul3.sv
-  $ROOT/rtl/cde_twiddle_table.sv
-  $ROOT/rtl/cde_twiddle_rom.sv
-  $ROOT/rtl/cde_radix2_sdf.sv
-  $ROOT/rtl/cde_radix5_sdf.sv
-  $ROOT/rtl/cde_fft320.sv
-  $ROOT/rtl/cde_ifft256.sv
-  $ROOT/rtl/cde_clock_gate.sv
-  $ROOT/rtl/cde_sram_rf32x46.sv
-  $ROOT/rtl/cde_sram_rf64x64.sv
-  $ROOT/rtl/cde_sram_rf128x64.sv
-  $ROOT/rtl/cde_sram_sp256x32.sv
-  $ROOT/rtl/cde_sram_sp256x64.sv
-  $ROOT/rtl/cde_input.sv
-  $ROOT/rtl/cde_block_control.sv
-  $ROOT/rtl/cde_input_buffer.sv
-  $ROOT/rtl/cde_coef_multiply.sv
-  $ROOT/rtl/cde_reorder.sv
-  $ROOT/rtl/cde_output_fifo.sv
-  $ROOT/rtl/cde_engine.sv
-  $ROOT/tb/models/fakeregfile_32x46.v
-  $ROOT/tb/models/fakeregfile_64x64.v
-  $ROOT/tb/models/fakeregfile_128x64.v
-  $ROOT/tb/models/fakeram_256x64.v
-  $ROOT/tb/models/fakeram7_256x32.v
   $ROOT/tests/unit/sram_clock_gate_cell.v
-  $ROOT/tests/unit/engine_tb.sv"
+  $ROOT/tests/unit/engine_tb.sv
+  -y $ROOT/rtl
+  -y $ROOT/tb/models
+  +libext+.sv+.v"
 
 passed=0
 failed=0
