@@ -1,0 +1,10 @@
+# SYNTHESIS
+define run_synthesis
+	gatesyn tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1
+endef
+
+# LAYOUT
+# $(1) is the stage's name and $(2) its script.
+define run_layout
+	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(LOG_DIR)/$(1).log $(2) > /dev/null
+endef
