@@ -3,8 +3,8 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/cde_slice.v"
-def = "build/place/cde_slice.def"
+synth = "build/cde_slice/synth.v"
+def = "build/cde_slice/4_place.def"
 
 # MODES
 [[mode]]
@@ -18,22 +18,27 @@ sdc = ["constraints/cde_slice_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/cde_slice/views/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/cde_slice/views/fakeregfile_64x64.lib"
 model = ["tb/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
+lib = "build/cde_slice/views/fakeregfile_32x46.lib"
 model = ["tb/models/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/cde_slice/views/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/cde_slice/views/fakeram7_256x32.lib"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # SCAN

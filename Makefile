@@ -1,0 +1,79 @@
+DESIGN := cde_slice
+BUILD_DIR ?= build/$(DESIGN)
+LOG_DIR := $(BUILD_DIR)/logs
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+else
+RTL_FILES ?= rtl/cde_pkg.sv $(filter-out rtl/cde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# LIBRARIES
+SRAM_MASTERS := fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64 fakeram7_256x32
+SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master).lib)
+CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
+    $(LIB_DIR)/asap7sc7p5t_$(group)))
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFLQ*
+
+NETLIST := $(BUILD_DIR)/synth.v
+
+export DESIGN BUILD_DIR THREADS PLATFORM_DIR RTL_FILES CELL_LEFS DONT_USE NETLIST
+export LIBERTY_SLOW = $(CELL_LIBS) $(SRAM_VIEWS)
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan scan pdn place ir early image check-floorplan clean
+all: place
+
+$(BUILD_DIR)/views/%.lib: $(LIB_DIR)/%.lib flow/sram_views.tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/sram_views.tcl $(dir $@) $<
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/synth.v: $(RTL_FILES) constraints/$(DESIGN)_func.sdc tools/synth.tcl $(SRAM_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	$(run_synthesis)
+
+# LAYOUT
+STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/$(DESIGN)_func.sdc
+
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+	$(call run_layout,1_floorplan,flow/floorplan.tcl)
+
+scan: $(BUILD_DIR)/2_scan.odb
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_floorplan.odb flow/scan_swap.tcl $(STAGE_INPUTS)
+	$(call run_layout,2_scan,flow/scan_swap.tcl)
+
+pdn: $(BUILD_DIR)/3_pdn.odb
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_scan.odb flow/pdn.tcl $(STAGE_INPUTS)
+	$(call run_layout,3_pdn,flow/pdn.tcl)
+
+place: $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_INPUTS)
+	$(call run_layout,4_place,flow/place.tcl)
+
+ir: $(BUILD_DIR)/4_place.odb flow/ir.tcl
+	$(call run_layout,ir,flow/ir.tcl)
+
+# CHECKS
+early: $(BUILD_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	CHECK_DEF=$(BUILD_DIR)/4_place.def openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan_check.tcl
+
+image: doc/images/placement.png
+doc/images/placement.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl
+	magick $(BUILD_DIR)/placement_full.png -resize 800x -colors 32 doc/images/placement.png
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,90 @@
+# OUTLINE
+set site_name asap7sc7p5t
+set core_sites 5040               ;# 272.16 um
+set core_rows 672                 ;# 181.44 um, three bands of 224 rows
+set core_margin 1.08              ;# 20 sites, 4 rows
+
+# LAYERS
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# MACROS
+set sram_masters {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64 fakeram7_256x32}
+set sram_orientations {R0 MY}
+set macro_halo 2.0
+set engine_pattern {engine[^0-9]*([0-9]+)}
+
+# Macros of one engine by stage: master, name pattern, name pattern to leave out.
+set stages {
+    input      {fakeregfile_128x64 {.}    {ifft|fifo}}
+    radix5     {fakeregfile_64x64  {.}    {ifft}}
+    fft_delay  {fakeregfile_32x46  {.}    {ifft}}
+    coef       {fakeram_256x64     {.}    {}}
+    reorder    {fakeram7_256x32    {.}    {}}
+    ifft_delay {{fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {ifft} {}}
+    fifo       {fakeregfile_128x64 {fifo} {ifft}}
+}
+
+# One band from west to east: space before the macro in um, stage and orientation. "fillN" takes N shares of
+# the width that is left. Pairs face each other across the channel that holds their registers. R0 has the pins
+# on the west edge.
+set band_plan {
+    {10     input      MY}
+    {12     input      R0}
+    {10     radix5     MY}
+    {12     radix5     R0}
+    {0      fft_delay  MY}
+    {fill3  coef       R0}
+    {0      reorder    MY}
+    {12     reorder    R0}
+    {10     ifft_delay R0}
+    {0      ifft_delay MY}
+    {10     ifft_delay R0}
+    {fill2  fifo       R0}
+}
+set output_strip 10.0
+set mouth_depth 2.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_track {0.012 0.048}           ;# M4 rows and M5 columns
+set pin_pitch_west 1.44
+set pin_pitch_east 1.152
+set pin_pitch_south 1.152
+
+# POWER GRID
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 6.0}
+set strap_sram {width 0.216 spacing 0.072 pitch 1.08 offset 0.3}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# PLACEMENT
+set place_density 0.68
+
+# SCAN
+set scan_chains 16
+set scan_port_chain 15
+set scan_clock_port clk
+set scan_port_clock reg_clk
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set async_inputs {rst_n reg_rst_n}
+
+# TARGETS
+set utilization_max 65.0
+set slvt_max 32.0                 ;# percent of cells
+set clock_pin_window 10.0         ;# um either side of the middle of the south edge
+
+# DROP ANALYSIS
+set feed_pitch 20.0               ;# um along each M9 strap, where the chip's next power layer crosses it
+set sram_power 0.002              ;# W for each SRAM
+set supply_volts 0.63             ;# slow corner of the libraries read
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
