@@ -77,3 +77,5 @@ doc/images/placement.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include tests/test.mk

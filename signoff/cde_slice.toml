@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/retire_at_fifo_write.patch"
+fails = "bench"
