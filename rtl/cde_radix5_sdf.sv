@@ -14,7 +14,6 @@ module cde_radix5_sdf (
   import cde_pkg::*;
 
   localparam int LAST = 6;                  // last register before the writes
-  localparam logic signed [24:0] ROUND = 25'sd2048;
 
   // POSITION n = 64 n1 + n2
   logic [2:0] group;                        // n1 of the value in x_pipe[0]
@@ -208,65 +207,78 @@ module cde_radix5_sdf (
     line_4 <= line_3;
   end
 
-  // CONSTANT PRODUCTS
-  // C1 = 316, C2 = -828, S1 = 974, S2 = 602 in units of 1/1024
-  logic signed [23:0] u1_real;                   // C1 t1 + C2 t2
-  logic signed [23:0] u1_imag;
-  logic signed [23:0] u2_real;                   // C2 t1 + C1 t2
-  logic signed [23:0] u2_imag;
-  logic signed [23:0] b_real;                    // S1 t3 + S2 t4
-  logic signed [23:0] b_imag;
-  logic signed [23:0] d_real;                    // S2 t3 - S1 t4
-  logic signed [23:0] d_imag;
+  // PARTIAL SUMS
+  // The constant products are split over two stages of at most three terms,
+  // so that each stage holds one carry-save row and one carry-propagate add.
+  // C2 = -(C1 + 512), and the rounding constant is the 4 in e and f.
+  //   A = 512 e + 4 m1 - 4 m2      C = 512 f - 4 m1 + 4 m2
+  //   B = 32 r - 16 s - 2 p        D = 16 r + 32 s - 2 q
+  logic signed [14:0] e_real;                    // 2 a0 - t2 + 4
+  logic signed [14:0] e_imag;
+  logic signed [14:0] f_real;                    // 2 a0 - t1 + 4
+  logic signed [14:0] f_imag;
+  logic signed [19:0] m1_real;                   // 79 t1
+  logic signed [19:0] m1_imag;
+  logic signed [19:0] m2_real;                   // 79 t2
+  logic signed [19:0] m2_imag;
+  logic signed [14:0] p_real;                    // t3 + 3 t4
+  logic signed [14:0] p_imag;
+  logic signed [14:0] q_real;                    // 3 t3 - t4
+  logic signed [14:0] q_imag;
+  logic signed [18:0] r_real;                    // 32 t3 + 3 t4
+  logic signed [18:0] r_imag;
+  logic signed [18:0] s_real;                    // 3 t3 - 32 t4
+  logic signed [18:0] s_imag;
   logic signed [14:0] y0_real_5;                 // a0 + t1 + t2 + 2
   logic signed [14:0] y0_imag_5;
-  logic signed [11:0] a0_real_5;
-  logic signed [11:0] a0_imag_5;
   logic [23:0]        line_5;
 
   always_ff @(posedge clk) begin
-    u1_real <= 24'sd316 * 24'(t_real[1]) - 24'sd828 * 24'(t_real[2]);
-    u1_imag <= 24'sd316 * 24'(t_imag[1]) - 24'sd828 * 24'(t_imag[2]);
-    u2_real <= 24'sd316 * 24'(t_real[2]) - 24'sd828 * 24'(t_real[1]);
-    u2_imag <= 24'sd316 * 24'(t_imag[2]) - 24'sd828 * 24'(t_imag[1]);
-    b_real <= 24'sd974 * 24'(t_real[3]) + 24'sd602 * 24'(t_real[4]);
-    b_imag <= 24'sd974 * 24'(t_imag[3]) + 24'sd602 * 24'(t_imag[4]);
-    d_real <= 24'sd602 * 24'(t_real[3]) - 24'sd974 * 24'(t_real[4]);
-    d_imag <= 24'sd602 * 24'(t_imag[3]) - 24'sd974 * 24'(t_imag[4]);
+    e_real <= (15'(a0_real_4) <<< 1) - 15'(t_real[2]) + 15'sd4;
+    e_imag <= (15'(a0_imag_4) <<< 1) - 15'(t_imag[2]) + 15'sd4;
+    f_real <= (15'(a0_real_4) <<< 1) - 15'(t_real[1]) + 15'sd4;
+    f_imag <= (15'(a0_imag_4) <<< 1) - 15'(t_imag[1]) + 15'sd4;
+    m1_real <= (20'(t_real[1]) <<< 6) + (20'(t_real[1]) <<< 4) - 20'(t_real[1]);
+    m1_imag <= (20'(t_imag[1]) <<< 6) + (20'(t_imag[1]) <<< 4) - 20'(t_imag[1]);
+    m2_real <= (20'(t_real[2]) <<< 6) + (20'(t_real[2]) <<< 4) - 20'(t_real[2]);
+    m2_imag <= (20'(t_imag[2]) <<< 6) + (20'(t_imag[2]) <<< 4) - 20'(t_imag[2]);
+    p_real <= 15'(t_real[3]) + (15'(t_real[4]) <<< 1) + 15'(t_real[4]);
+    p_imag <= 15'(t_imag[3]) + (15'(t_imag[4]) <<< 1) + 15'(t_imag[4]);
+    q_real <= (15'(t_real[3]) <<< 1) + 15'(t_real[3]) - 15'(t_real[4]);
+    q_imag <= (15'(t_imag[3]) <<< 1) + 15'(t_imag[3]) - 15'(t_imag[4]);
+    r_real <= (19'(t_real[3]) <<< 5) + (19'(t_real[4]) <<< 1) + 19'(t_real[4]);
+    r_imag <= (19'(t_imag[3]) <<< 5) + (19'(t_imag[4]) <<< 1) + 19'(t_imag[4]);
+    s_real <= (19'(t_real[3]) <<< 1) + 19'(t_real[3]) - (19'(t_real[4]) <<< 5);
+    s_imag <= (19'(t_imag[3]) <<< 1) + 19'(t_imag[3]) - (19'(t_imag[4]) <<< 5);
     y0_real_5 <= 15'(a0_real_4) + 15'(t_real[1]) + 15'(t_real[2]) + 15'sd2;
     y0_imag_5 <= 15'(a0_imag_4) + 15'(t_imag[1]) + 15'(t_imag[2]) + 15'sd2;
-    a0_real_5 <= a0_real_4;
-    a0_imag_5 <= a0_imag_4;
     line_5 <= line_4;
   end
 
-  // OUTPUT SUMS
-  // A = 1024 a0 + u1 and C = 1024 a0 + u2, each with the rounding constant,
-  // give y1 = A - jB, y4 = A + jB, y2 = C - jD and y3 = C + jD.
-  logic signed [24:0] a_base_real;
-  logic signed [24:0] a_base_imag;
-  logic signed [24:0] c_base_real;
-  logic signed [24:0] c_base_imag;
-  logic signed [24:0] y_full_real [1:4];
-  logic signed [24:0] y_full_imag [1:4];
-  logic signed [12:0] y_real_6 [1:4];
-  logic signed [12:0] y_imag_6 [1:4];
+  // BUTTERFLY SUMS
+  // C1 = 316, C2 = -828, S1 = 974, S2 = 602 in units of 1/1024
+  logic signed [23:0] big_a_real;                // 1024 a0 + C1 t1 + C2 t2 + 2048
+  logic signed [23:0] big_a_imag;
+  logic signed [23:0] big_c_real;                // 1024 a0 + C2 t1 + C1 t2 + 2048
+  logic signed [23:0] big_c_imag;
+  logic signed [23:0] big_b_real;                // S1 t3 + S2 t4
+  logic signed [23:0] big_b_imag;
+  logic signed [23:0] big_d_real;                // S2 t3 - S1 t4
+  logic signed [23:0] big_d_imag;
   logic [11:0]        y0_real_saturated;
   logic [11:0]        y0_imag_saturated;
   logic [23:0]        radix_out;
 
-  assign a_base_real = (25'(a0_real_5) <<< 10) + 25'(u1_real) + ROUND;
-  assign a_base_imag = (25'(a0_imag_5) <<< 10) + 25'(u1_imag) + ROUND;
-  assign c_base_real = (25'(a0_real_5) <<< 10) + 25'(u2_real) + ROUND;
-  assign c_base_imag = (25'(a0_imag_5) <<< 10) + 25'(u2_imag) + ROUND;
-  assign y_full_real[1] = a_base_real + 25'(b_imag);
-  assign y_full_imag[1] = a_base_imag - 25'(b_real);
-  assign y_full_real[4] = a_base_real - 25'(b_imag);
-  assign y_full_imag[4] = a_base_imag + 25'(b_real);
-  assign y_full_real[2] = c_base_real + 25'(d_imag);
-  assign y_full_imag[2] = c_base_imag - 25'(d_real);
-  assign y_full_real[3] = c_base_real - 25'(d_imag);
-  assign y_full_imag[3] = c_base_imag + 25'(d_real);
+  always_ff @(posedge clk) begin
+    big_a_real <= (24'(e_real) <<< 9) + (24'(m1_real) <<< 2) - (24'(m2_real) <<< 2);
+    big_a_imag <= (24'(e_imag) <<< 9) + (24'(m1_imag) <<< 2) - (24'(m2_imag) <<< 2);
+    big_c_real <= (24'(f_real) <<< 9) - (24'(m1_real) <<< 2) + (24'(m2_real) <<< 2);
+    big_c_imag <= (24'(f_imag) <<< 9) - (24'(m1_imag) <<< 2) + (24'(m2_imag) <<< 2);
+    big_b_real <= (24'(r_real) <<< 5) - (24'(s_real) <<< 4) - (24'(p_real) <<< 1);
+    big_b_imag <= (24'(r_imag) <<< 5) - (24'(s_imag) <<< 4) - (24'(p_imag) <<< 1);
+    big_d_real <= (24'(r_real) <<< 4) + (24'(s_real) <<< 5) - (24'(q_real) <<< 1);
+    big_d_imag <= (24'(r_imag) <<< 4) + (24'(s_imag) <<< 5) - (24'(q_imag) <<< 1);
+  end
 
   cde_saturate #(.IN_WIDTH(13), .OUT_WIDTH(12)) u_y0_real_saturate (
     .value_in  (y0_real_5[14:2]),
@@ -279,26 +291,35 @@ module cde_radix5_sdf (
   );
 
   always_ff @(posedge clk) begin
-    for (int k = 1; k <= 4; k++) begin
-      y_real_6[k] <= y_full_real[k][24:12];
-      y_imag_6[k] <= y_full_imag[k][24:12];
-    end
     radix_out <= (group_pipe[5] == 3'd4) ? {y0_real_saturated, y0_imag_saturated} : line_5;
   end
 
   // WRITE REGISTERS
-  logic [11:0] y_real_saturated [1:4];
-  logic [11:0] y_imag_saturated [1:4];
-  logic [23:0] y_word [1:4];
+  // y1 = A - jB, y4 = A + jB, y2 = C - jD and y3 = C + jD. The last add,
+  // the rounding shift and the clamp share the stage before the writes.
+  logic signed [24:0] y_full_real [1:4];
+  logic signed [24:0] y_full_imag [1:4];
+  logic [11:0]        y_real_saturated [1:4];
+  logic [11:0]        y_imag_saturated [1:4];
+  logic [23:0]        y_word [1:4];
+
+  assign y_full_real[1] = 25'(big_a_real) + 25'(big_b_imag);
+  assign y_full_imag[1] = 25'(big_a_imag) - 25'(big_b_real);
+  assign y_full_real[4] = 25'(big_a_real) - 25'(big_b_imag);
+  assign y_full_imag[4] = 25'(big_a_imag) + 25'(big_b_real);
+  assign y_full_real[2] = 25'(big_c_real) + 25'(big_d_imag);
+  assign y_full_imag[2] = 25'(big_c_imag) - 25'(big_d_real);
+  assign y_full_real[3] = 25'(big_c_real) - 25'(big_d_imag);
+  assign y_full_imag[3] = 25'(big_c_imag) + 25'(big_d_real);
 
   for (genvar k = 1; k <= 4; k++) begin : g_y_saturate
     cde_saturate #(.IN_WIDTH(13), .OUT_WIDTH(12)) u_real_saturate (
-      .value_in  (y_real_6[k]),
+      .value_in  (y_full_real[k][24:12]),
       .value_out (y_real_saturated[k])
     );
 
     cde_saturate #(.IN_WIDTH(13), .OUT_WIDTH(12)) u_imag_saturate (
-      .value_in  (y_imag_6[k]),
+      .value_in  (y_full_imag[k][24:12]),
       .value_out (y_imag_saturated[k])
     );
 
