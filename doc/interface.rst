@@ -308,6 +308,11 @@ Where requests meet
      - the access waits and is performed once the core reset ends (a write
        lands, a read returns the value after the reset), then acknowledged; an
        access already performed and not yet acknowledged is performed again
+   * - core reset within about one ``reg_clk`` cycle after the core has
+       performed an access
+     - the acknowledge may already be crossing, and the host then completes
+       with the result from before the reset; the access is not repeated. The
+       order of the two is not defined across the asynchronous clocks
    * - register reset (``reg_rst_n``) with an access pending
      - the access is not acknowledged; if it had reached the core it still
        completes there (a write lands); the first access after the reset is

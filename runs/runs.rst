@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the SS corner
+(0.63 V, 100 C) with 5% OCV and 20 ps uncertainty, ideal clocks before the
+tree. Area is the placed design area including macros. Hold, overflow and DRC
+are not measured before the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - f0eaa4b
+     - synthesis
+     - -3 (estimate)
+     -
+     -
+     -
+     -
+     - 28,556 (129,283 cells)
+     - first_synthesis
+   * - synth-2
+     - 1165ce6
+     - synthesis
+     - -7 (estimate)
+     -
+     -
+     -
+     -
+     - 26,730 (116,571 cells)
+     - first_synthesis
+   * - place-1
+     - 2866d8a
+     - placement
+     - -24.8
+     - -153.8
+     - not run
+     - not run
+     - not run
+     - 29,454
+     - trial_placement
+   * - place-2
+     - 9aeb350
+     - placement
+     - +7.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 29,627
+     - trial_placement
+   * - function-1
+     - 9aeb350
+     - lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_checks
