@@ -69,16 +69,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=coef",
-      "+test=gaps",
+      "+test=coef +seed=1",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
       "+test=drain",
-      "+test=framing",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=stale",
-      "+test=coef_change",
-      "+test=registers",
-      "+test=stress"
+      "+test=framing +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=reg_reset +seed=5",
+      "+test=stale +seed=6",
+      "+test=coef_change +seed=7",
+      "+test=registers +seed=8",
+      "+test=stress +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

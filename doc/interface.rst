@@ -149,8 +149,11 @@ Sample bus
 A block is 320 valid beats from a beat with ``smp_start``; the beats need not
 be consecutive. Lane k's samples belong to engine k. The framing rules of the
 design plan apply: a start inside a block drops the partial block, and a valid
-beat outside a block is dropped. Each error sets its bit in ``ERRORS`` and
-increments ``ERROR_COUNT``.
+beat outside a block is dropped. ``smp_start`` is ignored while ``smp_valid``
+is low. Each error sets its bit in ``ERRORS`` and increments ``ERROR_COUNT``
+once: a cut block counts once, every dropped beat outside a block counts once
+(a block sent without a start counts 320), and an overflowing block counts
+once.
 
 Output bus
 ----------
@@ -252,6 +255,9 @@ Register map
      - none
      - write: ``H[m] = {wdata, staging}`` in every engine; read:
        ``H[m][63:32]``
+
+``STATUS`` reads zero within three frames (960 ``clk`` cycles) of the last
+output beat once no block is in flight or waiting.
 
 ``m`` runs from 0 to 255 (0x800 to 0x9FF). Every other address reads zero
 and ignores writes, and is acknowledged like any other. ``ERRORS``,

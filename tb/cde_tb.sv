@@ -271,17 +271,18 @@ module cde_tb;
           fail($sformatf("out_data %010h between beats", out_data));
       end
 
-      if (!block_open && !overdue_reported && expected_block.size() != 0 && cycle - expected_due[0] > latency_limit) begin
-        fail($sformatf("block %0d not started %0d cycles after its last input beat", expected_block[0], latency_limit));
+      if (!block_open && !overdue_reported && expected_block.size() != 0
+          && cycle - expected_due[0] > latency_limit) begin
+        fail($sformatf("block %0d not started %0d cycles after its last input beat", expected_block[0],
+                       latency_limit));
         overdue_reported = 1'b1;
       end
     end
   end
 
   // REGISTER HOST
-  // The host presents a request at a falling edge of reg_clk and samples reg_ack at the next ones. After
-  // it sees the acknowledge it keeps the request for one more falling edge, which to the port looks like
-  // a host that changes its request right after the rising edge at which it saw reg_ack.
+  // Requests change at falling edges of reg_clk. A request stays for one falling edge after its
+  // acknowledge, which the port sees as a host that changes it just after the rising edge with reg_ack.
   logic host_write [$];
   logic [11:0] host_addr [$];
   logic [31:0] host_data [$];
@@ -496,10 +497,9 @@ module cde_tb;
   endtask
 
   // SAMPLE DRIVER
-  // The bus changes only at the falling edge of clk, in the driver below. A task hands it the next beat
-  // and waits until it is taken, so back-to-back beats need no extra time step and a cycle that no task
-  // fills is idle. Waits go through named events because Verilator evaluates the condition of every
-  // inlined wait statement at each step.
+  // The bus changes only at falling edges of clk, and a cycle that no task fills is idle. Tasks wait on
+  // named events rather than wait statements, because Verilator evaluates the condition of every inlined
+  // wait statement at every time step, which made the runs four times slower.
   event beat_taken;
   bit beat_pending = 1'b0;
   logic next_valid = 1'b0;
@@ -554,8 +554,6 @@ module cde_tb;
     groups_total++;
   endfunction
 
-  // Sends beats first to last of a group, with smp_start on the first one when asked. A gap of 1 to
-  // gap_max idle cycles follows a beat with a chance of gap_percent in 100.
   task automatic send_beats(input int set, input int group, input int first, input int last, input bit start,
                             input int gap_percent, input int gap_max);
     for (int position = first; position <= last; position++) begin
@@ -577,7 +575,6 @@ module cde_tb;
     send_group_checked(SET_MAIN, group, SET_MAIN, gap_percent, gap_max);
   endtask
 
-  // Sends a group with one idle gap of the given length before beat position.
   task automatic send_group_gap(input int group, input int position, input int length);
     drive_beat(1'b1, 1'b1, group_word(SET_MAIN, group, 0));
     group_start_cycle[groups_total%1024] = cycle + 1;
@@ -605,13 +602,14 @@ module cde_tb;
   endtask
 
   // RESETS
-  // The reset tasks keep their own record of each fall, because an event control on rst_n beside a wait on
-  // it missed falls in Verilator 5.046.
+  // The reset tasks record each fall themselves, because Verilator 5.046 missed falls of rst_n in an
+  // event control while another process waited on it.
   //
-  // The core reset falls at a falling edge of clk. The bus carries random beats while the reset is low
-  // and up to the seventh rising edge after it rises, which the slice must drop without an error; the
-  // caller's next beat lands on the eighth edge.
+  // Random beats go out while the core reset is low and up to the seventh rising edge after it, and the
+  // slice must drop them without an error. The one on the seventh edge is always valid. The caller's next
+  // beat lands on the eighth edge.
   task automatic core_reset(input real low_ns, input bit junk);
+    bit last;
     @(negedge clk);
     rst_n = 1'b0;
     core_reset_falls++;
@@ -624,17 +622,19 @@ module cde_tb;
         rst_n = 1'b1;
       end
       begin
+        last = 1'b0;
         do begin
           if (junk)
-            drive_beat(1'($urandom), 1'($urandom), random48());
+            drive_beat(last | 1'($urandom), 1'($urandom), random48());
           else
             drive_idle(1);
+          last = rst_n && edges_since_release == 5;
         end while (!rst_n || edges_since_release < 6);
       end
     join
   endtask
 
-  // The register reset changes 1 ns after a rising edge of reg_clk, away from the host's falling edges.
+  // The register reset moves 1 ns after a rising edge of reg_clk, away from the host's falling edges.
   task automatic reg_reset(input real low_ns);
     @(posedge reg_clk);
     #1.0;
@@ -647,7 +647,7 @@ module cde_tb;
   task automatic initial_reset();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    repeat (4) @(negedge reg_clk);
+    repeat (6) @(negedge reg_clk);
     monitor_active = 1'b1;
     reg_monitor_active = 1'b1;
     repeat (4) @(negedge reg_clk);
@@ -678,7 +678,7 @@ module cde_tb;
       fail($sformatf("%s: STATUS %08h, expected busy and running", where, value));
   endtask
 
-  // Random register traffic beside the sample traffic, until traffic_running falls.
+  // REGISTER TRAFFIC
   logic [31:0] scratch_model = '0;
 
   task automatic register_activity();
@@ -707,9 +707,8 @@ module cde_tb;
   endtask
 
   // WORKLOAD
-  // Full rate from the first group to the last. The rates are taken over 16 groups in steady state: at the
-  // input from the first beat of group 2 to that of group 18, at the output from the first beat of
-  // block 6 to that of block 54.
+  // The rates are taken over 16 whole frames in steady state, from the first beat of group 2 to that of
+  // group 18 at the input and from the first beat of block 6 to that of block 54 at the output.
   task automatic test_workload();
     int input_cycles;
     int output_cycles;
@@ -751,7 +750,7 @@ module cde_tb;
     logic [31:0] value;
     reg_gap_max = 3;
 
-    // load and read back with the engines stopped
+    // engines stopped
     load_coefficients(SET_MAIN);
     check_all_coefficients();
     reg_expect(ADDR_STATUS, 0, "STATUS after the load");
@@ -785,7 +784,7 @@ module cde_tb;
     check_coefficient(third);
     check_coefficient(fourth);
 
-    // blocks, with coefficient reads and same-value writes against the multiply
+    // accesses against the multiply
     traffic_running = 1'b1;
     fork
       begin
@@ -808,8 +807,8 @@ module cde_tb;
   endtask
 
   // VALID GAPS
-  // Groups 0 to 3 run at full rate. Every later group has one gap of one or two cycles, so the blocks
-  // complete later and later against the frame and one of them completes just after a frame boundary.
+  // After four groups at full rate every group has one gap of one or two cycles. The blocks then
+  // complete later and later against the frame, until one completes just after a frame boundary.
   task automatic test_gaps();
     idle_junk_data = 1'b1;
     reg_gap_max = 2;
@@ -857,7 +856,7 @@ module cde_tb;
     wait_cycles(2500);
     reg_expect(ADDR_STATUS, 0, "STATUS after the restart");
 
-    // one block on each lane, then nothing
+    // single group
     send_group(9, 0, 0);
     wait_cycles(2500);
     if (expected_block.size() != 0 || block_open)
@@ -881,7 +880,7 @@ module cde_tb;
     wait_cycles(16);
     check_counters(0, 0, "good block");
 
-    // start inside a block
+    // early start
     partial = $urandom_range(BLOCK_LENGTH - 2, 1);
     send_beats(SET_MAIN, 1, 0, partial - 1, 1'b1, 3, 2);
     send_group(1, 3, 2);
@@ -889,7 +888,7 @@ module cde_tb;
     check_counters(START_EARLY, 1, "early start");
     clear_errors();
 
-    // start on the last beat of a block
+    // start on beat 319
     send_beats(SET_MAIN, 2, 0, BLOCK_LENGTH - 2, 1'b1, 0, 0);
     send_group(2, 0, 0);
     wait_cycles(16);
@@ -904,7 +903,7 @@ module cde_tb;
     check_counters(START_MISSING, strays, "late start");
     clear_errors();
 
-    // late start inside a block, cut short by the next start
+    // late start inside a block
     partial = $urandom_range(40, 1);
     send_beats(SET_MAIN, 4, 0, partial - 1, 1'b0, 0, 0);
     send_beats(SET_MAIN, 4, partial, BLOCK_LENGTH - 1, 1'b1, 2, 2);
@@ -928,7 +927,7 @@ module cde_tb;
     check_counters(START_MISSING, BLOCK_LENGTH, "missing start");
     clear_errors();
 
-    // stray beat between back-to-back blocks
+    // stray beat between blocks
     send_group(8, 0, 0);
     send_strays(1);
     send_group(9, 0, 0);
@@ -952,7 +951,7 @@ module cde_tb;
     scratch_model = $urandom;
     reg_write_word(ADDR_SCRATCH, scratch_model);
 
-    // traffic with register accesses, then a reset against a write in flight
+    // write in flight
     traffic_running = 1'b1;
     fork
       begin
@@ -974,12 +973,13 @@ module cde_tb;
     for (group = 5; group < 8; group++)
       send_group(group, 0, 0);
     wait_drained();
+    check_counters(0, 0, "first core reset");
     reg_wait(write_id);
     if (host_abandoned[write_id%RESULT_SLOTS])
       fail("SCRATCH write abandoned across the core reset");
     acknowledged = host_ack_time[write_id%RESULT_SLOTS];
     reg_read_word(ADDR_SCRATCH, value);
-    // The outcome is fixed when the acknowledge came before the reset or well after it acted.
+    // The outcome is fixed only when the acknowledge came before the reset or after it surely acted.
     if (acknowledged < fall) begin
       if (value !== 0)
         fail($sformatf("SCRATCH %08h, the write was acknowledged before the reset", value));
@@ -990,7 +990,7 @@ module cde_tb;
       fail($sformatf("SCRATCH %08h after a write meeting the reset", value));
     end
 
-    // reads presented while the core is in reset
+    // reads during the reset
     send_group(8, 0, 0);
     send_beats(SET_MAIN, 9, 0, $urandom_range(300, 20), 1'b1, 0, 0);
     fork
@@ -1004,16 +1004,17 @@ module cde_tb;
     for (group = 10; group < 12; group++)
       send_group(group, 0, 0);
     wait_drained();
+    check_counters(0, 0, "second core reset");
     check_result(read_id, ID_VALUE, "ID read pending across the core reset");
     check_result(scratch_id, 0, "SCRATCH read pending across the core reset");
 
-    // shortest reset and an access in the first cycle after it
+    // shortest reset, access right after
     reg_write_word(ADDR_SCRATCH, $urandom);
     wait_host_idle();
     send_group(12, 0, 0);
     send_beats(SET_MAIN, 13, 0, $urandom_range(300, 20), 1'b1, 0, 0);
     fork
-      core_reset(1.4, 1'b0);
+      core_reset(1.4, 1'b1);
       begin
         wait (!rst_n);
         wait (rst_n);
@@ -1041,7 +1042,7 @@ module cde_tb;
     idle_junk_data = 1'b1;
     load_coefficients(SET_MAIN);
 
-    // a coefficient commit meeting the shortest register reset
+    // commit against the shortest reset
     index = $urandom_range(COEFFICIENTS - 1, 0);
     write_coefficient(index, ~coef_main[index]);
     reg_write_word(coef_low(index), coef_main[index][31:0]);
@@ -1060,7 +1061,7 @@ module cde_tb;
     check_result(high_id, coef_main[index][63:32], "high word committed across the register reset");
     check_result(low_id, coef_main[index][31:0], "low word committed across the register reset");
 
-    // resets in mid-traffic
+    // mid-traffic
     traffic_running = 1'b1;
     fork
       begin
@@ -1106,7 +1107,7 @@ module cde_tb;
           fail("ID read acknowledged with wrong data at the register reset");
         check_result(read_id, ID_VALUE, "ID in the first cycle after the register reset");
 
-        // coefficient commit while blocks use it
+        // commit while blocks run
         index = $urandom_range(COEFFICIENTS - 1, 0);
         reg_write_word(coef_low(index), coef_main[index][31:0]);
         reg_post(1'b1, coef_high(index), coef_main[index][63:32], id);
@@ -1140,7 +1141,7 @@ module cde_tb;
     int started;
     load_coefficients(SET_MAIN);
 
-    // engines stopped after a drain
+    // engines stopped
     for (group = 0; group < 3; group++)
       send_group(group, 0, 0);
     wait_drained();
@@ -1156,7 +1157,7 @@ module cde_tb;
     wait_drained();
     check_counters(0, 0, "blocks after the reset");
 
-    // a partial block left waiting
+    // partial block waiting
     send_beats(SET_MAIN, 6, 0, $urandom_range(BLOCK_LENGTH - 2, 0), 1'b1, 0, 0);
     wait_cycles(1200);
     core_reset(1.4, 1'b0);
@@ -1165,7 +1166,7 @@ module cde_tb;
     wait_drained();
     check_counters(0, 0, "after a partial block");
 
-    // a block complete and not yet started
+    // complete block not yet sent
     send_group(9, 0, 0);
     wait_cycles($urandom_range(30, 0));
     core_reset(1.4, 1'b0);
@@ -1191,7 +1192,7 @@ module cde_tb;
   // COEFFICIENT CHANGE
   // Blocks in flight while the new set is written mix old and new coefficients bin by bin, so only their
   // framing is checked. A block whose first beat follows the acknowledge of the last write must match the
-  // new set exactly.
+  // new set.
   task automatic test_coef_change();
     bit changed;
     int group;
@@ -1230,7 +1231,6 @@ module cde_tb;
   task automatic test_registers();
     int strays;
     int id;
-    int first_stray;
     int last_stray;
     int count_low;
     int count_high;
@@ -1252,7 +1252,7 @@ module cde_tb;
     reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, 0, "STATUS after a write");
 
-    // every SCRATCH bit both ways
+    // SCRATCH bits
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       reg_write_word(ADDR_SCRATCH, 32'h1 << bit_index);
       reg_expect(ADDR_SCRATCH, 32'h1 << bit_index, "SCRATCH walking one");
@@ -1272,7 +1272,7 @@ module cde_tb;
       check_result(ids[index], values[index-1], "SCRATCH back to back");
     scratch_model = values[6];
 
-    // coefficients and errors to compare against after the unmapped writes
+    // state to compare against
     reg_gap_max = 2;
     load_coefficients(SET_MAIN);
     strays = $urandom_range(20, 3);
@@ -1282,7 +1282,7 @@ module cde_tb;
     wait_cycles(16);
     check_counters(START_EARLY | START_MISSING, strays + 1, "errors");
 
-    // unmapped addresses read zero and ignore writes
+    // unmapped addresses
     unmapped = '{12'h006, 12'h007, 12'h00D, 12'h015, 12'h025, 12'h045, 12'h085, 12'h105, 12'h205,
                  12'h405, 12'h7FF, 12'hA00, 12'hA01, 12'hC05, 12'hE00, 12'hBFF, 12'hFFF};
     foreach (unmapped[index])
@@ -1296,7 +1296,7 @@ module cde_tb;
     check_coefficient(2);
     check_coefficient(255);
 
-    // write-1-to-clear and write-to-clear
+    // clears
     reg_write_word(ADDR_ERRORS, 0);
     reg_expect(ADDR_ERRORS, START_EARLY | START_MISSING, "ERRORS after writing 0");
     reg_write_word(ADDR_ERRORS, OVERFLOW);
@@ -1312,14 +1312,11 @@ module cde_tb;
     groups_accepted = 0;
     check_counters(0, 0, "after the clears");
 
-    // clears against new errors: the flag stays set and the count restarts at the write
-    first_stray = 0;
+    // clears against new errors
     last_stray = 0;
     fork
       begin
-        drive_beat(1'b1, 1'b0, random48());
-        first_stray = cycle + 1;
-        send_strays(299);
+        send_strays(300);
         last_stray = cycle + 1;
       end
       begin

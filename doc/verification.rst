@@ -1,0 +1,245 @@
+Top-level testbench
+===================
+
+The testbench ``cde_tb`` (tb/cde_tb.sv) drives ``cde_slice`` at its ports
+only and checks it against the interface specification and the reference
+model's vectors in tests/cases. It holds the design once, as ``dut``, with its
+parameters as they stand, and reads no file but the vectors. Each run is
+chosen with ``+test=NAME`` and seeded with ``+seed=N``, and the sign-off
+command adds ``+period_ns`` for ``clk``. ``reg_clk`` is fixed at 4.0 ns. A run
+passes when its last line is ``BENCH PASS``.
+
+How it drives the slice
+-----------------------
+
+Every input changes at a falling edge of its own clock and every output is
+sampled at a falling edge, so nothing in the bench races the design's
+flip-flops, at RTL or in a netlist without delays.
+
+* The sample driver takes one beat per ``clk`` cycle from the running test
+  and idles the bus in any cycle that no test fills. In runs that ask for it,
+  idle cycles carry random data and a random ``smp_start``.
+* Lane k of group g carries block 3g + k of blocks_in.hex. Some runs rotate
+  the lanes, so that a block reaches another engine. Every block stands
+  alone, so its expected output does not change.
+* The register host presents a request at a falling edge of ``reg_clk``,
+  holds it until it sees ``reg_ack``, and presents the next one a cycle
+  later. This is the back-to-back case of the handshake. A seed can add
+  random idle cycles between requests, and while ``reg_req`` is low the
+  other request inputs carry random values.
+* Both resets start low. The monitors start once both resets have been low
+  for six ``reg_clk`` cycles, so no output is judged before reset acts.
+
+What every run checks
+---------------------
+
+* Each output beat against the expected block, all 40 bits, with
+  ``out_start`` on beat 0 only and exactly 96 beats a block.
+* Blocks in the order in which their groups were sent, and none that was
+  not sent.
+* ``out_data`` zero and ``out_start`` low between beats, and ``out_side``
+  zero in every cycle.
+* The latency from the last input beat of a block to its first output beat.
+  The limit is 2240 cycles (6 frames plus the one-frame step). It is 1920
+  in the workload and drain runs, where every block comes at full rate or
+  to idle engines, so no block can complete just after a frame boundary.
+* ``reg_ack`` high for exactly one cycle, only for an outstanding request,
+  within 12 ``reg_clk`` cycles (40 when a reset meets the access), and low
+  while the register port is in reset.
+* ``reg_rdata`` held from one acknowledge to the next.
+* At the end, every expected block delivered, nothing more for two frames,
+  and ``BLOCK_COUNT``, ``ERRORS`` and ``ERROR_COUNT`` as the run expects.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - content
+     - review finding
+   * - ``+test=workload``
+     - Load coef.hex back to back, then 20 groups at full rate. Measures
+       ``samples_in_per_kcycle`` over 16 groups from the first beat of
+       group 2 to that of group 18, and ``samples_out_per_kcycle`` from the
+       first beat of block 6 to that of block 54. Prints the steady window
+       as ``power_from_ns`` and ``power_to_ns``.
+     - DR-9
+   * - ``+test=coef +seed=1``
+     - Load all 256 words with the engines stopped and read them back.
+       Staging word kept over a read of another address, two ``COEF_HI``
+       writes from one staging word, a ``COEF_LO`` write that leaves its
+       own ``H[m]`` alone, bit 63. Then 6 groups while coefficients are
+       read and rewritten with their own values against the multiply.
+     - DR-2
+   * - ``+test=gaps +seed=1``, ``+seed=2``
+     - 4 groups at full rate, then 16 groups with one gap of one or two
+       cycles each, so the blocks complete later against the frame until
+       one completes just after a frame boundary. Then 6 groups with random
+       gaps on rotated lanes. Register reads alongside.
+     - DR-4
+   * - ``+test=drain``
+     - 5 groups, a pause of 4000 cycles with every block out and
+       ``STATUS`` zero, a restart with 4 groups, then a single group on
+       its own (576 samples with no further input).
+     - DR-1
+   * - ``+test=framing +seed=3``
+     - Start inside a block, start on beat 319, stray beats ahead of a
+       block, a late start cut short by the next start, a block with no
+       start, a stray beat between back-to-back blocks. ``ERRORS`` and
+       ``ERROR_COUNT`` after each case, partial clears of ``ERRORS``, and
+       every good block unchanged.
+     -
+   * - ``+test=core_reset +seed=4``
+     - Three core resets in mid-traffic: one against a ``SCRATCH`` write
+       in flight, one with ``ID`` and ``SCRATCH`` reads presented during
+       the reset, and the shortest pulse (1.4 ns) with a read in the first
+       ``reg_clk`` cycle after ``rst_n`` rises. Random beats up to the
+       seventh edge after each reset, a new block on the eighth.
+       Coefficients kept.
+     - DR-8
+   * - ``+test=reg_reset +seed=5``
+     - The shortest register reset (8 ns) against a ``COEF_HI`` commit,
+       then resets during full traffic against a ``SCRATCH`` write, an
+       ``ID`` read, a coefficient commit and no access. A read in the
+       first cycle after each reset. Samples unaffected.
+     - DR-8
+   * - ``+test=stale +seed=6``
+     - The shortest core reset with the engines stopped after a drain,
+       with a partial block waiting, with a complete block not yet sent,
+       and with the output running. Nothing old comes out, and the blocks
+       after each reset are correct.
+     - DR-3
+   * - ``+test=coef_change +seed=7``
+     - Load coef_alt.hex while groups run. Blocks in flight during the
+       load are checked for framing only. Blocks whose first beat follows
+       the acknowledge of the last write must match blocks_out_alt.hex.
+     -
+   * - ``+test=registers +seed=8``
+     - Reset values, read-only registers, every ``SCRATCH`` bit, eight
+       back-to-back requests, 17 unmapped addresses (including aliases of
+       ``SCRATCH`` and the coefficients), write-1-to-clear, counter
+       clears, a clear against new errors, ``ERROR_COUNT`` saturation
+       after 65540 errors, ``BLOCK_COUNT``.
+     -
+   * - ``+test=stress +seed=9``
+     - The 12 stress blocks with coef_stress.hex on all three lane
+       rotations, with random gaps, random idle data and ``smp_start``,
+       and random register traffic.
+     - DR-9
+
+Rules the bench relies on
+-------------------------
+
+These follow from the interface specification, and the bench fixes the
+points that it leaves open as follows.
+
+* ``ERROR_COUNT`` counts every dropped beat, so a block sent without a
+  start counts 320 errors. ``BLOCK_COUNT`` counts groups.
+* A ``smp_start`` on a cycle with ``smp_valid`` low is ignored.
+* The core reset acts within 5 ``clk`` cycles of ``rst_n`` falling. Blocks
+  still expected at that point are dropped from the expectations.
+* The beat on the seventh rising edge of ``clk`` after ``rst_n`` rises is
+  always valid in the core reset runs, so a slice that takes it raises an
+  error that the run reads back.
+* For an access that meets a core reset, the outcome is checked only when
+  the acknowledge comes before ``rst_n`` falls or more than 12 ns after it.
+  Between the two, either the old or the new outcome is accepted.
+* A write held for at least one ``reg_clk`` edge before a register reset
+  has reached the core and lands.
+* ``STATUS`` is checked only for the busy and running bits during traffic,
+  and for zero three frames after the last block.
+
+Results
+-------
+
+All twelve runs pass on the RTL in Verilator 5.046 and in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - blocks checked
+     - latency max
+   * - workload
+     - 28,836
+     - 60
+     - 1553
+   * - coef
+     - 51,751
+     - 18
+     - 1553
+   * - gaps, seed 1
+     - 32,027
+     - 78
+     - 1871
+   * - gaps, seed 2
+     - 32,039
+     - 78
+     - 1870
+   * - drain
+     - 35,061
+     - 33
+     - 1553
+   * - framing
+     - 29,016
+     - 24
+     - 1869
+   * - core_reset
+     - 32,776
+     - 21
+     - 1553
+   * - reg_reset
+     - 29,016
+     - 36
+     - 1855
+   * - stale
+     - 41,370
+     - 40
+     - 1553
+   * - coef_change
+     - 47,493
+     - 165
+     - 1867
+   * - registers
+     - 99,601
+     - 12
+     - 1553
+   * - stress
+     - 31,079
+     - 36
+     - 1861
+
+The workload gives 2250 samples in and 1800 samples out per 1000 cycles.
+Register accesses took at most 6 ``reg_clk`` cycles. The twelve runs take
+about 3 s of simulation in Verilator. The same runs also pass with every
+register and memory started at ones and at random values.
+
+The sign-off command's coverage check gives 99.7% of lines and 99.2% of
+branches. Its mutant draw catches 26 of 30 mutants over all modules and 17 of
+20 in control logic. From reading the RTL, the survivors appear to change no
+output that the ports can show, but none has been proved so, and they stay
+listed as weaknesses of the bench:
+
+* a clock enable forced on (coefficient RAM), which only costs power
+* the negative saturation of a radix-5 output, which no input reaches
+  because the butterfly's gain keeps it within 1616
+* the access count of engine 1's coefficient slot, whose earlier ``done``
+  is hidden by engine 0, which the port also waits for
+* a read flag of engine 1's coefficient RAM set on writes, whose data no
+  output uses
+* repeated frame starts in two transform stages, which fall at the same
+  phase as the real ones, and a FIFO read enable kept over a reset
+
+Not checked
+-----------
+
+* The ``overflow`` error, which no legal input can raise.
+* ``scan_out``, which carries the chains in a netlist.
+* ``STATUS`` bit 1 (block complete and waiting), which is too short to
+  read reliably through the crossing.
+* The exact bins at which a coefficient change takes effect in a block in
+  flight.
