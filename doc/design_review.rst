@@ -44,7 +44,7 @@ run record that covers it.
      - Every clock gate is forced on while the synchronized reset is
        asserted, the reset is held at least four cycles, and the shortest
        reset pulse is specified.
-     - ``test=stopped_reset``
+     - ``test=stale``
    * - DR-4
      - serious
      - With ``smp_valid`` low for one beat, a block completes one cycle
