@@ -529,10 +529,30 @@ command's figure, which counts the macros.
 
 Separate 2 um rings around the 36 macros would cover about 6,360 um². The
 macros of one stage sit side by side in their band, one halo width apart, so
-neighbouring rings share the gap and 4,950 um² remain. The outline is set
-again from the first synthesized netlist and frozen at RTL freeze. In that
-outline the drop's 8% more logic lands at about 64% (11,500 x 1.08 over the
-19,400 um² placeable in a 228 x 152 um core).
+neighbouring rings share the gap and 4,950 um² remain.
+
+The outline is set again from the first synthesized netlist and frozen at RTL
+freeze. The netlist came out far larger than the estimate (runs first_synthesis
+and trial_placement in runs/), so the core was set from it:
+
+.. list-table:: Core from the netlist (commit 9aeb350)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after the scan swap
+     - 18,660 um²
+   * - placeable area, rows less macros, halos and channel-mouth blockages
+     - 31,884 um²
+   * - utilization, plan's definition
+     - 58.5%
+   * - core
+     - 272.16 x 181.44 um (49,380 um², 672 rows, one third per engine)
+   * - die
+     - 274.32 x 183.60 um
+
+The estimate's rule for the drop still holds in this outline: 8% more logic
+lands at about 63% (18,660 x 1.08 over 31,884 um²).
 
 Arrangement
 ~~~~~~~~~~~
@@ -540,11 +560,11 @@ Arrangement
 * Data flows west to east. The input unit is a strip along the west edge and
   the output unit a strip along the east edge. The register port sits at the
   east end of the south edge.
-* Three horizontal engine bands of about 50 um, engine 0 at the south.
+* Three horizontal engine bands of 60.48 um, engine 0 at the south.
 * Macro columns by stage, west to east: input buffers, radix-5 feedback with
   the FFT delay line, coefficients with reorder, IFFT delay lines, output
   FIFO. In each column an engine's macros lie in its own band.
-* The columns take about 138 um of the 228 um width with their halos. The
+* The columns take about 138 um of the 272 um width with their halos. The
   rest holds the two edge strips and the logic between the columns.
 * Macros keep their M4 pin edge facing the logic that uses them, unrotated
   or mirrored about the y axis only. Two macros of a stage stand back to back
@@ -627,89 +647,69 @@ The 2.5% covers the drop from those points down to the cell rails.
      - width (um)
      - pitch per net (um)
      - fed from
-     - signal tracks lost
+     - drop (mV, estimate)
    * - M1, M2
      - horizontal rails
      - 0.018
      - 0.54
      - M5, every 5.4 um
-     - none (cell rails)
+     - 0.17
    * - M5
      - vertical
-     - 0.12
-     - 5.4 (2.16 over macros)
+     - 0.12 (0.216 over SRAMs)
+     - 5.4 (1.08 over SRAMs)
      - M6, every 5.4 um
-     - 7%
+     - 0.43
    * - M6
      - horizontal
      - 0.288
      - 5.4
      - M7, every 10.8 um
-     - 14%
+     - 0.59
    * - M7
      - vertical
-     - 0.288
+     - 0.544
      - 10.8
      - M8, every 10.8 um
-     - 7%
+     - 0.66
    * - M8
      - horizontal
-     - 0.5
+     - 1.6
      - 10.8
-     - M9, every 10.8 um
-     - supply only
+     - M9, every 21.6 um
+     - 0.76
    * - M9
      - vertical
-     - 1.0
-     - 10.8
+     - 1.6
+     - 21.6
      - chip, every 20 um
-     - supply only
+     - 1.54
 
 * The M5 and M6 straps carry the current of the cell rails. Over each SRAM
-  the M5 straps tighten to 2.16 um and connect to the macro's M4 supply pins,
-  which form the macro grid.
+  the M5 straps tighten to 1.08 um and connect to the macro's M4 supply pins,
+  which form the macro grid. A first grid with 2.16 um there read 2.0% at the
+  32x46 macros in the placed analysis, the denser one 1.25%.
 * M6 and M8 both run horizontal, so a grid of M5, M6, M8 and M9 alone never
-  connects M6 to M8. The M7 straps make that connection, and their tracks are
-  taken out of the signal budget of M7.
-* M8 and M9 are supply straps only. Their resistance is set from the
-  extraction rules, since the kit's layer RC table stops at M7.
+  connects M6 to M8. The M7 straps make that connection. They take about 12%
+  of the M7 tracks, the M6 straps 13% of M6 and the M5 straps 6% of M5.
+* M8 and M9 are supply straps only, 1.0 um apart. Their resistance is set
+  from the extraction rules, since the kit's layer RC table stops at M7. The
+  M9 straps are the block's supply pins.
+* Vias between M6 and M7 stand at a cut pitch of 0.078 um and between M8 and
+  M9 at 0.114 um, as the kit's spacing rules need.
 
-Each layer is treated as a line loaded uniformly by the layer below and fed
-at both ends by the layer above, so its largest drop is ``i r L^2 / 8``, with
-``i`` the current per unit length, ``r`` the resistance per unit length and
-``L`` the distance between feeds. The via drops use the kit's resistance per
-cut and the cuts that fit each crossing.
+Each layer is treated as a set of straps loaded uniformly by the layer below
+and fed by the layer above every ``L``, so its largest drop is ``J P (R_sq /
+w) L^2 / 8`` for a current density ``J``, strap pitch ``P``, width ``w`` and
+sheet resistance ``R_sq``. At 4 W/mm² and 0.7 V (``J`` = 5.7 uA/um²) the
+layers add up to about 4.2 mV, 0.6% of the supply. The rest of the 2.5% is
+left for the vias, the SRAM hot spots (2 mW in 100 to 700 um²) and the
+spacing of the feed points.
 
-.. list-table:: Drop budget per rail (estimate)
-   :header-rows: 1
-
-   * - part
-     - drop (mV)
-   * - M9 between feed points
-     - 1.22
-   * - M8
-     - 0.68
-   * - M7
-     - 1.39
-   * - M6
-     - 0.66
-   * - M5
-     - 0.47
-   * - M1 and M2 rails
-     - 0.19
-   * - via stacks
-     - 1.42
-   * - average total
-     - 6.03
-   * - local addition at the smallest SRAM (3.2 mA over 102 um²)
-     - about 4
-   * - margin against 15.75 mV
-     - about 5.7
-
-The sheet resistances behind these figures are about 0.55 ohm per square on
-M1 and M2, 0.45 on M5, 0.38 on M6 and M7, and 0.35 on M8 and M9. The grid
-is checked first by an IR analysis on the placed database and then by the
-sign-off command's ir check.
+The sheet resistances behind these figures are 0.46 ohm per square on M5,
+0.38 on M6, 0.40 on M7, 0.34 on M8 and 0.40 on M9, and 15.2 ohm/um for the
+M1 and M2 rails together. The grid is checked first by an IR analysis on the
+placed database (``make ir``) and then by the sign-off command's ir check.
 
 SRAM power model
 ~~~~~~~~~~~~~~~~
