@@ -17,18 +17,25 @@ SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master).lib)
 CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
     $(LIB_DIR)/asap7sc7p5t_$(group)))
+CELL_LIBS_FAST = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    OA_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib SIMPLE_$(vt)_FF_nldm_211120.lib.gz, \
+    $(LIB_DIR)/asap7sc7p5t_$(group)))
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFLQ*
 
 NETLIST := $(BUILD_DIR)/synth.v
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fake.*
+PYTHON_EXE ?= python3
 
-export DESIGN BUILD_DIR THREADS PLATFORM_DIR RTL_FILES CELL_LEFS DONT_USE NETLIST
+export DESIGN BUILD_DIR THREADS PLATFORM_DIR RTL_FILES CELL_LEFS DONT_USE NETLIST SRAM_MASTERS CELL_GDS GDS_ALLOW_EMPTY
 export LIBERTY_SLOW = $(CELL_LIBS) $(SRAM_VIEWS)
+export LIBERTY_FAST = $(CELL_LIBS_FAST) $(SRAM_VIEWS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan scan pdn place ir early image check-floorplan clean
-all: place
+.PHONY: all synth floorplan scan pdn place cts global-route route finish gds ir early image check-floorplan clean
+all: gds
 
 $(BUILD_DIR)/views/%.lib: $(LIB_DIR)/%.lib flow/sram_views.tcl
 	@mkdir -p $(dir $@)
@@ -58,6 +65,31 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_scan.odb flow/pdn.tcl $(STAGE_INPUTS)
 place: $(BUILD_DIR)/4_place.odb
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_INPUTS)
 	$(call run_layout,4_place,flow/place.tcl)
+
+# Stages behind the tree time both modes at the slow and fast corners.
+CORNER_INPUTS := flow/settings.tcl flow/corners.tcl flow/timing_reports.tcl constraints/$(DESIGN)_func.sdc \
+    constraints/$(DESIGN)_shift.sdc
+
+cts: $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl $(CORNER_INPUTS)
+	$(call run_layout,5_cts,flow/cts.tcl)
+
+global-route: $(BUILD_DIR)/6_global_route.odb
+$(BUILD_DIR)/6_global_route.odb: $(BUILD_DIR)/5_cts.odb flow/global_route.tcl $(CORNER_INPUTS)
+	$(call run_layout,6_global_route,flow/global_route.tcl)
+
+route: $(BUILD_DIR)/7_route.odb
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_global_route.odb flow/route.tcl $(ROUTE_REPAIR_SCRIPT) $(CORNER_INPUTS)
+	$(call run_layout,7_route,flow/route.tcl)
+
+finish: $(BUILD_DIR)/8_final.odb
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/7_route.odb flow/finish.tcl $(CORNER_INPUTS)
+	$(call run_layout,8_final,flow/finish.tcl)
+
+# The SRAM models have no layout, so their cells stay empty in the GDS.
+gds: $(BUILD_DIR)/$(DESIGN).gds
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/8_final.def $@ > $(LOG_DIR)/gds.log 2>&1
 
 ir: $(BUILD_DIR)/4_place.odb flow/ir.tcl
 	$(call run_layout,ir,flow/ir.tcl)

@@ -88,3 +88,21 @@ set feed_pitch 20.0               ;# um along each M9 strap, where the chip's ne
 set sram_power 0.002              ;# W for each SRAM
 set supply_volts 0.63             ;# slow corner of the libraries read
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# CLOCK TREE
+set clock_wire_layer M5           ;# clock wires are estimated on M5, where the trunks run
+set clock_slew 45.0               ;# ps at register pins at SS, for 60 ps at TT
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_lead 50.0          ;# ps ahead of the registers that drive each SRAM, at SS
+set sram_lead_allowance 40.0      ;# ps over the lead that one level of the tree may add
+set trunk_scale 2                 ;# width and spacing of the trunks' rule
+set setup_margin 10.0             ;# ps, what routing took from the slack at global route
+set hold_margin 5.0               ;# ps
+
+# ROUTING
+set pin_column_margin 0.06        ;# um of M5 blockage either side of each SRAM pin column
+set routed_setup_margin 2.0       ;# ps, on extracted wires
+set routed_hold_margin 3.0        ;# ps
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/cde_slice/synth.v"
-def = "build/cde_slice/4_place.def"
+def = "build/cde_slice/8_final.def"
+gds = "build/cde_slice/cde_slice.gds"
 
 # MODES
 [[mode]]
@@ -40,6 +41,12 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 lib = "build/cde_slice/views/fakeram7_256x32.lib"
 model = ["tb/models/fakeram7_256x32.v"]
+
+# POWER
+# The workload run prints its steady window, so power is taken over whole frames at full rate.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,157 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] timing_reports.tcl]
+load_checkpoint 4_place
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# CLOCK TREE
+# The builder's own rule is left off, since the trunks get one of double width and spacing below.
+clock_tree_synthesis -max_slew $clock_slew -apply_ndr none
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+proc driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return $pin }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    get_pins [string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]
+}
+
+# Inputs checked against one clock pin of an SRAM. A two-port macro's read pins start with r and its write pins
+# with w, like their clocks.
+proc checked_inputs {macro clock_pin} {
+    set inputs {}
+    foreach iterm [$macro getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || $name in $::sram_clock_pins} continue
+        if {$clock_pin ne "clk" && [string index $name 0] ne [string index $clock_pin 0]} continue
+        lappend inputs [sta_pin $iterm]
+    }
+    return $inputs
+}
+
+# Lead of an SRAM clock pin over the mean clock of the registers that drive its inputs.
+proc lead {macro clock_pin corner} {
+    set sum 0.0
+    set count 0
+    foreach start [get_fanin -to [checked_inputs $macro $clock_pin] -startpoints_only] {
+        if {[get_property $start is_port]} continue
+        set time [arrival $start $corner]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    expr {$sum / $count - [arrival [sta_pin [$macro findITerm $clock_pin]] $corner]}
+}
+
+# Clock gate in front of an SRAM clock pin, through the buffers that the tree put after it.
+proc sram_gate {iterm} {
+    set net [$iterm getNet]
+    while {[set out [driver $net]] ne ""} {
+        set inst [$out getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        if {![is_clock_buffer $inst]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    error "no clock gate in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Each SRAM gate hangs from a leaf of the tree. Where the SRAM leads its registers by less than the aim, the gate
+# moves up one level, unless that overshoots the aim by more than the allowance. The net above stays in the
+# gate's own branch, so no enable is bypassed.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach clock_pin $sram_clock_pins {
+        set iterm [$inst findITerm $clock_pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} { lappend sram_pins [list $inst $clock_pin] }
+    }
+}
+set moved 0
+set emptied {}
+foreach entry $sram_pins {
+    lassign $entry macro clock_pin
+    set gate [sram_gate [$macro findITerm $clock_pin]]
+    set gate_clock [$gate findITerm CLK]
+    set leaf [driver [$gate_clock getNet]]
+    if {$leaf eq "" || ![is_clock_buffer [$leaf getInst]]} continue
+    set parent [driver [[[$leaf getInst] findITerm A] getNet]]
+    if {$parent eq ""} continue
+    set lead [lead $macro $clock_pin slow]
+    set gain [expr {[arrival [sta_pin $leaf] slow] - [arrival [sta_pin $parent] slow]}]
+    if {$lead >= $sram_clock_lead || $lead + $gain > $sram_clock_lead + $sram_lead_allowance} continue
+    $gate_clock disconnect
+    $gate_clock connect [[[$leaf getInst] findITerm A] getNet]
+    lappend emptied [$leaf getInst]
+    incr moved
+}
+# A leaf that drove SRAM gates alone is left without loads.
+set removed 0
+foreach inst [lsort -unique $emptied] {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} continue
+    foreach iterm [$inst getITerms] {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "cts: $moved SRAM clock gates moved up one level, $removed emptied leaves removed"
+
+# TRUNK RULE
+# Trunks are the clock nets that reach no register or macro directly.
+create_ndr -name clock_trunk -width *$trunk_scale -spacing *$trunk_scale
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver $net] eq ""} continue
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_clock_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]]} { set trunk 0; break }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "cts: rule clock_trunk on $trunks nets"
+
+# PORT BUDGETS
+# The port delays count from the registers' mean clock arrival once the tree stands, so the constraints are
+# read again on fresh estimates.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+# Hold repair keeps the setup margin too, so its buffers leave the port paths room for routing.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_corners cts
+foreach entry $sram_pins {
+    lassign $entry macro clock_pin
+    puts [format "cts: %s/%s leads by %.0f ps (slow), %.0f ps (fast)" [$macro getName] $clock_pin \
+        [lead $macro $clock_pin slow] [lead $macro $clock_pin fast]]
+}
+report_port_registers cts clk {smp_* out_*}
+report_port_registers cts reg_clk {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $build/reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $build/reports/cts_hold.rpt
+report_design_area
+save_checkpoint 5_cts

@@ -1,0 +1,49 @@
+# Midway between the early and late rising arrival of a clock at a pin.
+proc arrival {pin corner {clock clk}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+proc report_corners {stage} {
+    foreach scene {slow fast shift_slow shift_fast} {
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
+            puts [format "%s: %s %s worst slack %.1f" $stage $scene $side [get_property $path slack]]
+        }
+    }
+    report_tns -digits 1
+    report_tns -min -digits 1
+}
+
+# Registers on port paths against the mean clock arrival of all registers of their clock, at each corner.
+proc report_port_registers {stage clock ports} {
+    set registers {}
+    foreach inst [get_fanout -from [get_ports $ports] -endpoints_only -only_cells] {
+        dict set registers [get_full_name $inst] 1
+    }
+    foreach inst [get_fanin -to [get_ports $ports] -startpoints_only -only_cells] {
+        dict set registers [get_full_name $inst] 1
+    }
+    foreach corner {slow fast} {
+        set sum 0.0
+        set count 0
+        set times {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set inst [$pin instance]
+            if {[get_property $inst is_macro]} continue
+            set time [arrival $pin $corner $clock]
+            if {$time eq ""} continue
+            set sum [expr {$sum + $time}]
+            incr count
+            if {[dict exists $registers [get_full_name $inst]]} { lappend times $time }
+        }
+        set mean [expr {$sum / $count}]
+        set worst 0.0
+        foreach time $times {
+            if {abs($time - $mean) > abs($worst)} { set worst [expr {$time - $mean}] }
+        }
+        puts [format "%s: %s port registers of %s (%d) within %.1f ps of the mean %.1f ps" \
+            $stage $corner $clock [llength $times] $worst $mean]
+    }
+}
