@@ -34,7 +34,7 @@ export LIBERTY_FAST = $(CELL_LIBS_FAST) $(SRAM_VIEWS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan scan pdn place cts global-route route finish gds ir early image check-floorplan clean
+.PHONY: feed-points all synth floorplan scan pdn place cts global-route route finish gds ir early image check-floorplan clean
 all: gds
 
 $(BUILD_DIR)/views/%.lib: $(LIB_DIR)/%.lib flow/sram_views.tcl
@@ -93,6 +93,12 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
 
 ir: $(BUILD_DIR)/4_place.odb flow/ir.tcl
 	$(call run_layout,ir,flow/ir.tcl)
+
+# FEED POINTS
+# The sign-off command's power sources are the feed points that the drop analysis places on the M9 straps.
+feed-points: $(BUILD_DIR)/4_place.odb flow/ir.tcl flow/feed_points.py
+	$(call run_layout,ir,flow/ir.tcl)
+	python3 flow/feed_points.py $(BUILD_DIR)/reports signoff/feed_points.toml
 
 # CHECKS
 early: $(BUILD_DIR)/4_place.odb

@@ -1,4 +1,4 @@
-include = "signoff/cde_slice.limits.toml"
+include = ["signoff/cde_slice.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
