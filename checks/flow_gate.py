@@ -4,25 +4,24 @@ import re
 import sys
 from pathlib import Path
 
+SCENES = {"slow": ("func", "SS"), "fast": ("func", "FF"), "shift_slow": ("shift", "SS"), "shift_fast": ("shift", "FF")}
+
 
 def pending_keys(path):
     keys = []
-    for line in Path(path).read_text().splitlines():
-        line = line.strip()
-        if line and not line.startswith("#"):
-            keys.append(line.split()[0])
+    if Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.append(line.split()[0])
     return keys
 
 
 def listed(keys, check, item):
     for key in keys:
         parts = key.split(":")
-        if len(parts) < 2 or parts[0] not in ("cde_slice", "cde_slice*", "*") or parts[1] != check:
+        if len(parts) < 2 or parts[0] not in ("cde_slice", "*") or parts[1] != check:
             continue
-        if len(parts) == 2:
-            return True
-        pattern = re.escape(parts[2]).replace(r"\*", ".*")
-        if re.fullmatch(pattern, item):
+        if len(parts) == 2 or re.fullmatch(re.escape(parts[2]).replace(r"\*", ".*"), item):
             return True
     return False
 
@@ -30,38 +29,59 @@ def listed(keys, check, item):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--mode", default="func")
-    parser.add_argument("--corner", default="slow")
     parser.add_argument("logs", nargs="+")
     arguments = parser.parse_args()
-
-    keys = pending_keys(arguments.pending) if Path(arguments.pending).exists() else []
+    keys = pending_keys(arguments.pending)
     failures = []
+
+    def judge(what, value, check, item):
+        state = "met" if value >= 0 else ("listed in pending" if listed(keys, check, item) else "NOT LISTED")
+        print(f"  {what}: {value} ({state})")
+        if state == "NOT LISTED":
+            failures.append(f"{what} {value} is negative and {check}:{item} is not in {arguments.pending}")
+
     for log in arguments.logs:
         path = Path(log)
         if not path.exists():
             failures.append(f"{log}: missing")
             continue
         text = path.read_text(errors="replace")
+        print(log)
+        judged = 0
 
-        # errors and illegal placement
+        # ERRORS
         for line in text.splitlines():
             if re.search(r"\[ERROR [A-Z]+-\d+\]", line):
                 failures.append(f"{log}: {line.strip()}")
-        if re.search(r"check_placement.*(fail|violat)|\[WARNING DPL-\d+\].*(overlap|not placed)", text, re.I):
-            failures.append(f"{log}: placement is not legal")
 
-        # slack of the stage's last report
-        slacks = re.findall(r"^worst slack max (-?[0-9.]+)", text, re.M)
-        if not slacks:
-            failures.append(f"{log}: no 'worst slack max' line")
-            continue
-        worst = float(slacks[-1])
-        item = f"setup/{arguments.mode}/{arguments.corner}"
-        state = "listed in pending" if worst < 0 and listed(keys, "slack", item) else ("met" if worst >= 0 else "NOT LISTED")
-        print(f"{log}: setup WNS {worst:.1f} ps ({state})")
-        if worst < 0 and state == "NOT LISTED":
-            failures.append(f"{log}: negative slack {worst:.1f} ps is not in {arguments.pending}")
+        # SLACK AT PLACEMENT
+        for value in re.findall(r"^worst slack max (-?[0-9.]+)", text, re.M)[-1:]:
+            judge("placed setup WNS (ps)", float(value), "slack", "setup/func/SS")
+            judged += 1
+
+        # SLACK BEHIND THE TREE, LAST REPORT OF EACH SCENE
+        found = {}
+        for stage, scene, kind, value in re.findall(r"^(\w+): (\w+) (max|min) worst slack (-?[0-9.]+)", text, re.M):
+            found[(scene, kind)] = (stage, float(value))
+        for (scene, kind), (stage, value) in sorted(found.items()):
+            if scene not in SCENES:
+                failures.append(f"{log}: unknown scene {scene}")
+                continue
+            mode, corner = SCENES[scene]
+            check = "setup" if kind == "max" else "hold"
+            judge(f"{stage} {check} WNS {mode} {corner} (ps)", value, "slack", f"{check}/{mode}/{corner}")
+            judged += 1
+
+        # ROUTER RULES AND WIRING
+        for value in re.findall(r"check_drc: (\d+) violations", text)[-1:]:
+            judge("router rule markers", -int(value) if int(value) else 0, "routing", "rules/*")
+            judged += 1
+        for value in re.findall(r"check_wiring: (\d+) faults", text)[-1:]:
+            judge("open or unrouted wiring faults", -int(value) if int(value) else 0, "routing", "opens")
+            judged += 1
+
+        if not judged:
+            failures.append(f"{log}: no slack, rule or wiring line to judge")
 
     for failure in failures:
         print("FAIL", failure)

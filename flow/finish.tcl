@@ -8,6 +8,8 @@ filler_placement $fill_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 check_placement -verbose
 drt::check_drc -output_file $build/reports/final_check.rpt
 

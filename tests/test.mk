@@ -1,6 +1,6 @@
 # TESTS
-# make test runs what CI runs: model, unit benches, the sign-off command's function checks, the flow as far as it
-# goes, the project's own checks on the placed design, and the early sign-off on the placed DEF.
+# make test runs what CI runs: model, unit benches, the sign-off command's function checks, the flow through
+# detailed routing and GDS, the project's own checks on the layout, and the early sign-off on the placed DEF.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test test-model test-unit test-function test-flow
@@ -21,7 +21,7 @@ test-unit:
 test-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-test-flow: place
+test-flow: gds
 	$(MAKE) check-floorplan
-	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log
