@@ -742,6 +742,25 @@ Clock tree
   its east end and has a local tree there. It drives only the register
   port's ``reg_clk`` side and scan chain 15.
 
+As built (commit d648db8), ``clk`` has 23,707 sinks under 1,159 buffers,
+seven to nine levels deep, with 294 to 356 ps of insertion at SS. The tree
+builder hangs the SRAM clock gates from leaves that already arrive 25 to 50
+ps ahead of the register leaves. The tree stage then moves a gate one level
+up where its SRAM leads by less than 50 ps and the move keeps the lead under
+90 ps, which it did for 39 of the 63 SRAM clock pins. The leads come out at 32
+to 98 ps at SS (median about 55 ps) and 18 to 51 ps at FF, and only 6 SRAM
+inputs needed a hold buffer. One tree level is about 30 ps, so a tighter
+spread would need a delay cell per gate. The trunks carry a rule of double
+width and spacing. ``reg_clk`` has 122 sinks under 8 buffers and about 95 ps
+of insertion.
+
+The port registers of ``clk`` land within 18 ps of the mean at SS and 16 ps
+at FF after routing, against the 30 ps rule. The tree's 5% OCV on about 330
+ps of insertion puts about 33 ps between the reference register's late clock
+and a port register's early clock, which the sample-bus budget below does not
+show. The flow keeps a 10 ps setup margin through hold repair so that the
+hold padding on ``smp_*`` at FF does not break setup at SS.
+
 Timing budgets
 --------------
 
