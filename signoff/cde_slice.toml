@@ -59,3 +59,37 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[fault]]
 patch = "tests/faults/retire_at_fifo_write.patch"
 fails = "bench"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["out_side"]
+reason = "the sideband is tied to zero in the base revision; the timing-error estimator of the final revision drives it"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.capture"]
+reason = "asynchronous core reset, synchronized by cde_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.capture"]
+reason = "asynchronous register-port reset, synchronized by cde_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_host.request", "u_regport.u_core.core_ack", "u_regport.u_core.core_busy"]
+reason = "four-phase handshake levels of the register port, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_host.held_addr", "u_regport.u_host.held_write", "u_regport.u_host.held_wdata", "u_regport.u_host.held_staging"]
+reason = "request fields held on the reg_clk side from the request's rise until the acknowledge returns; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_core.core_rdata"]
+reason = "read word held on the clk side until the request falls; the host loads it on the synchronized acknowledge"
