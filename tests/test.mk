@@ -3,10 +3,10 @@
 # detailed routing and GDS, the project's own checks on the layout, and the early sign-off on the placed DEF.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-model test-unit test-function test-flow
+.PHONY: test test-model test-unit test-function test-flow test-checks
 
-test: test-model test-unit test-function test-flow
-	@echo "4 passed, 0 failed"
+test: test-model test-unit test-function test-flow test-checks
+	@echo "5 passed, 0 failed"
 
 test-model:
 	python3 model/test_model.py
@@ -25,3 +25,41 @@ test-flow: gds
 	$(MAKE) check-floorplan
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log
+
+# PROJECT CHECKS
+# Scan shift through every chain, four-state outputs after reset, and equivalence of the synthesized and the last
+# netlist with the RTL. NETLIST_FINAL can name another netlist, such as the placed one.
+CHECK_DIR := build/checks
+PLACED_NETLIST := $(CHECK_DIR)/netlist/4_place.v
+NETLIST_FINAL ?= $(BUILD_DIR)/final.v
+XCHECK_FILES = tests/xcheck/xcheck_tb.sv $(RTL_FILES) tests/unit/sram_clock_gate_cell.v $(sort $(wildcard tb/models/*.v))
+
+.PHONY: check-scan check-x equiv equiv-synth equiv-final
+
+test-checks: check-scan check-x equiv
+
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/8_final.odb ;
+
+$(PLACED_NETLIST): $(BUILD_DIR)/4_place.odb checks/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	$(call write_netlist,$<,$@)
+
+check-scan: $(NETLIST_FINAL) tests/scan/prepare.py tests/scan/scan_tb.sv
+	python3 tests/scan/prepare.py $(NETLIST_FINAL) $(LOG_DIR)/4_place.log $(CHECK_DIR)/scan
+	$(call simulate,scan_tb,-f $(CHECK_DIR)/scan/scan.f,$(CHECK_DIR)/scan/scan.log)
+	@grep -E '(PASS|FAIL) chain' $(CHECK_DIR)/scan/scan.log
+	@grep -qx '16 passed, 0 failed' $(CHECK_DIR)/scan/scan.log
+
+check-x: $(XCHECK_FILES)
+	@mkdir -p $(CHECK_DIR)/xcheck
+	$(call simulate,xcheck_tb,$(XCHECK_FILES),$(CHECK_DIR)/xcheck/xcheck.log)
+	@grep '^xcheck: ' $(CHECK_DIR)/xcheck/xcheck.log
+	@grep -qx 'xcheck: passed' $(CHECK_DIR)/xcheck/xcheck.log
+
+equiv: equiv-synth equiv-final
+
+equiv-synth: $(BUILD_DIR)/synth.v
+	$(call prove_equivalence,$(CHECK_DIR)/equiv/synth,$(BUILD_DIR)/synth.v)
+
+equiv-final: $(NETLIST_FINAL) $(BUILD_DIR)/synth.v
+	$(call prove_equivalence,$(CHECK_DIR)/equiv/final,$(NETLIST_FINAL),scan)
