@@ -117,7 +117,7 @@ module cde_block_control (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      frame_slot <= queue_read[1] ? queue_slot[2] : queue_slot[int'(queue_read[0])];
+      frame_slot <= queue_slot[queue_read];
     end
   end
 

@@ -71,7 +71,7 @@ module cde_input #(
   always_comb begin
     slot_taken = 1'b0;
     for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-      slot_taken = slot_taken | (slot[1] ? slot_busy[3*engine + 2] : slot_busy[3*engine + int'(slot[0])]);
+      slot_taken = slot_taken | slot_busy[3*engine + int'(slot)];
     end
   end
 
