@@ -81,6 +81,24 @@ radix-5 change.
      - shift mode added to every repair, after the sign-off slack check
        found shift hold at ``scan_in`` at -24.8 ps on route-6
 
+Run route-9 rebuilt the layout from commit 5518fd1, which only rewrote two
+slot selects in the input unit and the block control as muxes, to remove
+two array reads that synthesis warned could pass the end of their arrays.
+The tree came out differently and put the sample-bus registers up to 38 ps
+from the mean arrival at SS, beyond the 30 ps rule, and hold at FF from
+``smp_*`` failed by 13.6 ps:
+
+.. code-block:: text
+
+   final: slow port registers of clk (95) within -38.4 ps of the mean 322.9 ps
+   final hold WNS func FF (ps): -13.6 (NOT LISTED)
+
+The rewrite was backed out (commit 3c14925), and the rebuild gave the route-8
+figures again to the last digit. The tree stage does not steer the port
+registers to the mean, so the layout depends on a tree that happens to land
+them there. That is open: the tree stage must balance the port registers
+itself before the RTL is frozen.
+
 About 7,000 hold buffers were added, almost all on scan paths between
 neighbouring flops under different leaves of the tree. The final layout has
 130,064 placed cells and 30,497 um2 of design area. The clock tree figures

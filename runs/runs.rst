@@ -59,6 +59,26 @@ are not measured before the clock tree and routing.
      - not run
      - 29,627
      - trial_placement
+   * - route-8
+     - d648db8
+     - fill, GDS
+     - +3.5
+     - 0.0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 30,497
+     - clock_tree_and_routing
+   * - route-9
+     - 5518fd1
+     - fill, GDS
+     - +2.9
+     - 0.0
+     - -13.6 (FF)
+     - 0
+     - 0
+     -
+     - clock_tree_and_routing
    * - function-1
      - 9aeb350
      - lock, design, bench, coverage, mutants

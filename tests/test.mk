@@ -34,9 +34,9 @@ PLACED_NETLIST := $(CHECK_DIR)/netlist/4_place.v
 NETLIST_FINAL ?= $(BUILD_DIR)/final.v
 XCHECK_FILES = tests/xcheck/xcheck_tb.sv $(RTL_FILES) tests/unit/sram_clock_gate_cell.v $(sort $(wildcard tb/models/*.v))
 
-.PHONY: check-scan check-x equiv equiv-synth equiv-final
+.PHONY: check-scan check-x equiv equiv-synth equiv-final check-clocks
 
-test-checks: check-scan check-x equiv
+test-checks: check-scan check-x equiv check-clocks
 
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/8_final.odb ;
 
@@ -63,3 +63,8 @@ equiv-synth: $(BUILD_DIR)/synth.v
 
 equiv-final: $(NETLIST_FINAL) $(BUILD_DIR)/synth.v
 	$(call prove_equivalence,$(CHECK_DIR)/equiv/final,$(NETLIST_FINAL),scan)
+
+# CLOCK TREES
+check-clocks: $(BUILD_DIR)/8_final.odb checks/clock_report.tcl
+	$(call run_layout,clock_report,checks/clock_report.tcl)
+	@grep -E "^clock |^FAIL|^CLOCK REPORT" $(LOG_DIR)/clock_report.log
