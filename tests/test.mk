@@ -68,3 +68,14 @@ equiv-final: $(NETLIST_FINAL) $(BUILD_DIR)/synth.v
 check-clocks: $(BUILD_DIR)/8_final.odb checks/clock_report.tcl
 	$(call run_layout,clock_report,checks/clock_report.tcl)
 	@grep -E "^clock |^FAIL|^CLOCK REPORT" $(LOG_DIR)/clock_report.log
+
+# SIGN-OFF
+# The whole sign-off: the layout to GDS from committed files, the sign-off command in full, then the project's own
+# checks. It needs up to about 36 GB and an hour, so it stays out of CI and runs with fewer jobs.
+SIGNOFF_FULL_JOBS ?= 4
+
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS)
+	$(MAKE) check-floorplan test-checks
+	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log
