@@ -91,6 +91,19 @@ gds: $(BUILD_DIR)/$(DESIGN).gds
 $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/8_final.def $@ > $(LOG_DIR)/gds.log 2>&1
 
+# HAND-OFF
+# Each corner's timing model is written in a session that holds that corner alone.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl flow/pin_order.py \
+    flow/settings.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=slow $(call run_layout,handoff_slow,flow/handoff.tcl)
+	HANDOFF_CORNER=fast $(call run_layout,handoff_fast,flow/handoff.tcl)
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(BUILD_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
+	$(PYTHON_EXE) flow/pin_order.py $(BUILD_DIR)/8_final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv
+
 ir: $(BUILD_DIR)/4_place.odb flow/ir.tcl
 	$(call run_layout,ir,flow/ir.tcl)
 

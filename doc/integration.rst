@@ -5,7 +5,7 @@ Zaffre-CDE slice: integration notes
 DSP, 32 per polarization. It takes three 8-bit I/Q samples per ``clk`` cycle
 from the distributor on its west edge and sends two 10-bit I/Q samples per
 beat to the MIMO equalizer on its east edge. It is a hard block in ASAP7,
-about 228 x 152 um, with a register port and the scan pins on its south
+274.32 x 183.60 um, with a register port and the scan pins on its south
 edge. This revision has ``NUM_ENGINES`` = 3, which the ``ID`` register
 reports. The ports and registers are specified in the interface
 specification, and the floorplan in the design plan, section "Floorplan".
@@ -27,8 +27,8 @@ revision.
    * - west
      - M4
      - ``smp_data[0]`` to ``smp_data[47]`` from the south, with
-       ``smp_valid`` and ``smp_start`` between ``smp_data[23]`` and
-       ``smp_data[24]``
+       ``smp_valid`` and ``smp_start`` between ``smp_data[31]`` and
+       ``smp_data[32]``
      - lane k (``smp_data[16k+15:16k]``) inside engine band k, engine 0 at
        the south
    * - east
@@ -38,19 +38,20 @@ revision.
      - one group centred on the edge
    * - south
      - M5
-     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i = 0 to 15,
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i = 0 to 14,
        from the west
      - west half
    * - south
      - M5
-     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, from the west
      - middle of the edge
    * - south
      - M5
      - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``reg_addr[11]``,
        ``reg_wdata[0]`` to ``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]``
-       to ``reg_rdata[31]``, from the west
-     - east end
+       to ``reg_rdata[31]``, ``scan_in[15]``, ``scan_out[15]``, from the
+       west
+     - east end, with the ``reg_clk`` chain beside the register port
 
 The slice uses M1 to M7 for signals and M8 and M9 for its power grid, so the
 chip routes no signal across it.
@@ -132,8 +133,8 @@ current is estimated at about 220 mA per rail at 0.63 V, with each SRAM
 modeled at 2 mW. This is an estimate until the sign-off power check of a
 routed revision gives the figure.
 
-The top of the slice grid is vertical M9 straps, 1.0 um wide at a pitch of
-10.8 um per net. The chip must connect its next power layer to every one of
+The top of the slice grid is vertical M9 straps, 1.6 um wide at a pitch of
+21.6 um per net. The chip must connect its next power layer to every one of
 these straps at points no more than 20 um apart along the strap. The slice's
 IR analysis feeds its grid at exactly that spacing and no closer, so a denser
 chip grid only adds margin. The slice's limit of 2.5% static drop per rail
@@ -152,20 +153,25 @@ the Makefile from the same checkout.
    * - view
      - content
    * - routed database
-     - the placed and routed design, for ECOs and for chip-level analysis
+     - the placed and routed design as DEF, for ECOs and for chip-level
+       analysis
    * - GDS
      - the layout, merged with the kit's standard-cell layouts
    * - LEF
      - the abstract: outline, pins, obstructions and the M9 supply straps
    * - Liberty
-     - a timing model of the ports at the slow and fast corners, with the
-       clock insertion delays
+     - a timing model of the ports at the slow and fast corners in
+       functional mode, with the clock insertion delays. The model leaves
+       out the exceptions that end at a clock or a port (the crossing bounds
+       and the scan-output bound), so it can be tighter than the block
    * - netlist
      - the routed Verilog netlist with scan stitched
    * - SPEF
      - parasitics extracted from the routed database
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+     - the constraints of the ``func`` and ``shift`` modes. They source the
+       sign-off command's port-budget helper (``sdc.tcl``) from its installed
+       place
    * - timing reports
      - setup and hold in every mode at the slow and fast corners, with port
        budgets and the skew at port registers
@@ -175,5 +181,8 @@ the Makefile from the same checkout.
    * - pin order
      - every pin with its edge, layer and coordinates
 
-The final revision is delivered with a comparison of its DEF with the base
-revision's, showing that the outline and pins are identical.
+``make handoff`` writes the LEF, the Liberty and SPEF of each corner, the
+netlist, the SDC, the GDS and the pin order into one folder, from the final
+database. The timing and IR reports come from the sign-off run of the same
+checkout. The final revision is delivered with a comparison of its DEF with
+the base revision's, showing that the outline and pins are identical.

@@ -1,0 +1,43 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set design $::env(DESIGN)
+set corner $::env(HANDOFF_CORNER)
+set handoff $build/handoff
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+
+# LIBRARIES OF ONE CORNER
+# With both corners loaded, the fast model would take the slow clock-to-output.
+foreach lib $::env(LIBERTY_[string toupper $corner]) {
+    read_liberty $lib
+}
+
+# ROUTED DESIGN
+read_db $build/8_final.odb
+source $platform/setRC.tcl
+
+# ABSTRACT
+if {$corner eq "slow"} {
+    write_abstract_lef $handoff/$design.lef
+}
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $handoff/$design\_$corner.spef
+read_spef $handoff/$design\_$corner.spef
+
+# MODEL CONSTRAINTS
+# The model would count the driving cell into every arc, so its lines are left out of the functional constraints.
+set model_sdc $handoff/$design\_$corner\_model.sdc
+set file [open constraints/$design\_func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell\s}]
+close $file
+set file [open $model_sdc w]
+puts $file [join $lines \n]
+close $file
+read_sdc $model_sdc
+file delete $model_sdc
+
+# TIMING MODEL
+write_timing_model -library_name $design\_$corner $handoff/$design\_$corner.lib
