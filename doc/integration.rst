@@ -170,7 +170,7 @@ the Makefile from the same checkout.
      - parasitics extracted from the routed database
    * - SDC
      - the constraints of the ``func`` and ``shift`` modes. They source the
-       sign-off command's port-budget helper (``sdc.tcl``) from its installed
+       sign-off command's port-budget procedures (``sdc.tcl``) from their installed
        place
    * - timing reports
      - setup and hold in every mode at the slow and fast corners, with port
