@@ -16,7 +16,8 @@ lock,design,bench,coverage,mutants`` on commit 9aeb350, as CI runs it, with
 The workload run measures 2250 new samples in and 1800 samples out per 1000
 cycles over whole frames in steady state, which are the locked goals.
 
-Seven mutants survived, within the bars (26 of 30 and 14 of 20). Each one is
+Seven mutants survived, within the bars (26 of 30 and 17 of 20). The whole
+sign-off runs later drew the same seven. Each one is
 a weakness of the bench and is listed here until a better test catches it:
 
 .. list-table::

@@ -79,6 +79,26 @@ are not measured before the clock tree and routing.
      - 0
      -
      - clock_tree_and_routing
+   * - signoff-1
+     - d648db8
+     - whole sign-off
+     - +7.2
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 30,497
+     - first_signoff (FAIL: structure, crossings, record)
+   * - signoff-2
+     - 3c14925
+     - whole sign-off, recorded
+     - +7.2
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 30,497
+     - first_signoff (PASS)
    * - function-1
      - 9aeb350
      - lock, design, bench, coverage, mutants
