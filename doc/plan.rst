@@ -816,6 +816,26 @@ Sizing
   synthesized cells in the base. Above that we harden ``cde_engine`` as its
   own partition rather than cut an engine.
 
+The count came out well above the estimate (runs synth-1, synth-2 and
+route-8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - three engines
+   * - synthesized cells, first synthesis
+     - 129,283
+   * - synthesized cells, with exact constant twiddles at the W8 and W16 stages
+     - 117,058 (24,210 registers)
+   * - placed cells after the tree, hold repair and routing
+     - 130,064
+
+``NUM_ENGINES`` stays at 3, because the throughput goals of 2250 new samples
+in and 1800 out per 1000 cycles need three engines. The base revision still
+fits one whole sign-off run of the flat level on this machine. Whether
+``cde_engine`` is hardened before the drop, as the rule above asks, is open.
+
 Final drop
 ----------
 
