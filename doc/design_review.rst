@@ -126,8 +126,9 @@ run record that covers it.
 In-flight count
 ---------------
 
-The rule for stopping an engine's clocks was reviewed again after it
-changed.
+A second reading of the plan found one more case in the rule for stopping an
+engine's clocks. The RTL had the fix from its first version, and a fault patch
+that moves the count back to the FIFO write shows that the bench catches it.
 
 .. list-table::
    :header-rows: 1
@@ -144,4 +145,5 @@ changed.
      - serious
      - The count falls only when the output unit has read the block's last
        FIFO word and that word has left the read register.
-     - ``test=drain``
+     - ``test=drain`` (one group alone, 576 samples with no further input),
+       and the fault ``retire_at_fifo_write`` in the sign-off configuration
