@@ -1,6 +1,6 @@
 // Output unit that merges the engine FIFOs in block order onto the output bus.
 module cde_output #(
-  parameter int NUM_ENGINES  = 3,
+  parameter int NUM_ENGINES  = 2,
   parameter int READ_LATENCY = 3     // fifo_read to fifo_data_valid, cycles
 ) (
   input  logic                      clk,

@@ -1,6 +1,6 @@
 // Register port with its reg_clk host side and clk core side.
 module cde_regport #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 2
 ) (
   // HOST PORT
   input  logic                   reg_clk,

@@ -1,6 +1,6 @@
 // Core side of the register port with the registers and the coefficient broadcast.
 module cde_regport_core #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 2
 ) (
   input  logic                   clk,
   input  logic                   rst,

@@ -1,6 +1,6 @@
 // Top level of the chromatic dispersion equalizer slice.
 module cde_slice #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 2
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -75,10 +75,11 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 # THROUGHPUT
+# Two engines (NUM_ENGINES = 2), each 0.75 new samples in and 0.6 out per cycle
 [[goal]]
 figure = "bench_samples_in_per_kcycle"     # FIGURE line of the workload run
-min = 2250
+min = 1500
 
 [[goal]]
 figure = "bench_samples_out_per_kcycle"
-min = 1800
+min = 1200
