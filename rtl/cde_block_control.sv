@@ -117,7 +117,11 @@ module cde_block_control (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      frame_slot <= queue_slot[queue_read];
+      for (int index = 0; index < 3; index++) begin
+        if (queue_read == 2'(index)) begin
+          frame_slot <= queue_slot[index];
+        end
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 // Input unit that checks block framing and fills each engine's input buffer.
 module cde_input #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 2
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -71,7 +71,11 @@ module cde_input #(
   always_comb begin
     slot_taken = 1'b0;
     for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-      slot_taken = slot_taken | slot_busy[3*engine + int'(slot)];
+      for (int index = 0; index < 3; index++) begin
+        if (slot == 2'(index)) begin
+          slot_taken = slot_taken | slot_busy[3*engine + index];
+        end
+      end
     end
   end
 
