@@ -145,5 +145,5 @@ that moves the count back to the FIFO write shows that the bench catches it.
      - serious
      - The count falls only when the output unit has read the block's last
        FIFO word and that word has left the read register.
-     - ``test=drain`` (one group alone, 576 samples with no further input),
+     - ``test=drain`` (one group alone, with no further input),
        and the fault ``retire_at_fifo_write`` in the sign-off configuration

@@ -1,14 +1,14 @@
 Zaffre-CDE slice: integration notes
 ===================================
 
-``cde_slice`` is one of the 64 chromatic dispersion equalizer slices of the
-DSP, 32 per polarization. It takes three 8-bit I/Q samples per ``clk`` cycle
+``cde_slice`` is one of the 96 chromatic dispersion equalizer slices of the
+DSP, 48 per polarization. It takes two 8-bit I/Q samples per ``clk`` cycle
 from the distributor on its west edge and sends two 10-bit I/Q samples per
-beat to the MIMO equalizer on its east edge. It is a hard block in ASAP7,
-274.32 x 183.60 um, with a register port and the scan pins on its south
-edge. This revision has ``NUM_ENGINES`` = 3, which the ``ID`` register
-reports. The ports and registers are specified in the interface
-specification, and the floorplan in the design plan, section "Floorplan".
+beat to the MIMO equalizer on its east edge. It is a hard block in ASAP7
+with a register port and the scan pins on its south edge. This revision has
+``NUM_ENGINES`` = 2, which the ``ID`` register reports. The ports and
+registers are specified in the interface specification, and the outline and
+floorplan in the design plan, section "Floorplan".
 
 Pins
 ----
@@ -26,9 +26,8 @@ revision.
      - position
    * - west
      - M4
-     - ``smp_data[0]`` to ``smp_data[47]`` from the south, with
-       ``smp_valid`` and ``smp_start`` between ``smp_data[31]`` and
-       ``smp_data[32]``
+     - ``smp_data[0]`` to ``smp_data[31]`` from the south, then
+       ``smp_valid`` and ``smp_start``
      - lane k (``smp_data[16k+15:16k]``) inside engine band k, engine 0 at
        the south
    * - east
@@ -83,7 +82,7 @@ against the slice's clock insertion delay, which the Liberty view carries.
 Every output comes straight from a flip-flop.
 
 The output bus carries one 192-sample block per input block, in input block
-order, with ``out_start`` on its first beat. The slice emits 1.8 samples per
+order, with ``out_start`` on its first beat. The slice emits 1.2 samples per
 cycle at full input rate, measured over whole frames of 320 cycles, and the
 MIMO equalizer must accept every beat, since the bus has no back-pressure.
 

@@ -2,7 +2,7 @@ Zaffre-CDE slice: interface
 ===========================
 
 This note specifies what is seen at the slice's ports and registers. Times
-are in cycles of the named clock. ``NUM_ENGINES`` is 3 in this revision.
+are in cycles of the named clock. ``NUM_ENGINES`` is 2 in this revision.
 
 Ports
 -----
@@ -30,7 +30,7 @@ Ports
      - core reset, active low
    * - ``smp_data``
      - in
-     - 48
+     - 32
      - ``clk``
      - west
      - lane k at ``[16k+15:16k]``, I in the upper byte, Q in the lower,
@@ -159,11 +159,11 @@ Output bus
 ----------
 
 Each input block gives one output block of 192 samples in 96 beats, in the
-order in which the blocks arrived: lane 0's block, then lane 1's, then lane
-2's for each group of blocks that started together. Beat ``b`` of a block
-carries output samples ``2b`` (bits 19:0) and ``2b + 1`` (bits 39:20).
-``out_start`` is high on beat 0 only. Beats of one block need not be
-consecutive. ``out_valid`` is low and ``out_data`` is zero between beats.
+order in which the blocks arrived: lane 0's block, then lane 1's, for each
+pair of blocks that started together. Beat ``b`` of a block carries output
+samples ``2b`` (bits 19:0) and ``2b + 1`` (bits 39:20). ``out_start`` is
+high on beat 0 only. Beats of one block need not be consecutive.
+``out_valid`` is low and ``out_data`` is zero between beats.
 
 Output sample ``i`` of the block from input block ``x`` is
 
@@ -174,7 +174,7 @@ the selection of in-band bins, and ``H`` the coefficients in force (see
 collisions below).
 
 At full rate (``smp_valid`` always high, back-to-back blocks) the slice takes
-2.25 new samples and sends 1.8 samples per cycle, measured over whole frames
+1.5 new samples and sends 1.2 samples per cycle, measured over whole frames
 of 320 cycles. The latency from the last beat of an input block to the first
 output beat of its block is at most 6 frames (1920 cycles); a block that
 completed just after a frame boundary adds one frame to this and to the blocks
@@ -215,7 +215,7 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x0CDE0003
+     - 0x0CDE0002
      - ``[31:8]`` 0x0CDE00, ``[7:0]`` ``NUM_ENGINES``
    * - 0x001
      - ``STATUS``

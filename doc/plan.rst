@@ -1,23 +1,25 @@
 Zaffre-CDE slice: design plan
 =============================
 
-The slice is one of the 64 frequency-domain chromatic dispersion equalizer
-slices of a 400G coherent DSP at 72 GBd, dual polarization. It takes three
-8-bit I/Q samples per core cycle at 1.5 samples per symbol, equalizes them in
-three identical overlap-save engines and sends two 10-bit I/Q samples per beat
-at 1.2 samples per symbol. It is built in ASAP7 at 1.5 GHz as one flat level,
-``cde_slice``, with 36 SRAM macros. The ports and registers are specified in
-the interface specification.
+The slice is one of the 96 frequency-domain chromatic dispersion equalizer
+slices of a 400G coherent DSP at 72 GBd, dual polarization. It takes two
+8-bit I/Q samples per core cycle at 1.5 samples per symbol, equalizes them
+in two identical overlap-save engines and sends two 10-bit I/Q samples per
+beat at 1.2 samples per symbol. It is built in ASAP7 at 1.5 GHz as one flat
+level, ``cde_slice``, with 24 SRAM macros. The ports and registers are
+specified in the interface specification.
 
 Rates and block schedule
 ------------------------
 
-The three engines run in lockstep. Lane k of the sample bus carries engine k's
+The two engines run in lockstep. Lane k of the sample bus carries engine k's
 blocks, one sample per valid beat. A block is 320 samples, and its first 80
-samples repeat the last 80 of the block before it, which came on the lane
-below (block b goes to engine b mod 3). The slice therefore takes 3 x 240 new
-samples in every 320 valid beats, or 2.25 per cycle at full rate, and sends
-3 x 192 samples in 288 beats, or 1.8 per cycle.
+samples repeat the last 80 of the block before it, which came on the other
+lane (block b goes to engine b mod 2). The slice therefore takes 2 x 240 new
+samples in every 320 valid beats, or 1.5 per cycle at full rate, and sends
+2 x 192 samples in 192 beats, or 1.2 per cycle. The ADC delivers 72 samples
+per core cycle for each polarization, so the chip uses 48 slices per
+polarization.
 
 * ``smp_valid`` qualifies all lanes together and may drop for any number of
   cycles, inside or between blocks.
@@ -41,8 +43,9 @@ samples in every 320 valid beats, or 2.25 per cycle at full rate, and sends
 * The input buffer write port, the block-complete logic, the in-flight count
   and the clock-gate control run on the free-running clock, so the next
   block always wakes the engine.
-* The output unit sends engine 0's 192 samples, then engine 1's, then engine
-  2's, two per beat, always in block order.
+* The output unit sends engine 0's 192 samples, then engine 1's, two per
+  beat, always in block order. The output bus is busy for 192 of every 320
+  cycles at full rate.
 
 Framing rules
 ~~~~~~~~~~~~~
@@ -73,7 +76,7 @@ Units
      - ``cde_input``
      - registers the bus at the west edge, checks framing, packs four samples
        per word and writes each engine's input buffer
-   * - engine (x3)
+   * - engine (x2)
      - ``cde_engine``
      - input buffer, FFT-320, coefficient multiply, reorder, IFFT-256,
        output FIFO
@@ -89,8 +92,9 @@ Units
      - ``cde_sram_*``, ``cde_clock_gate``, ``cde_sync``, ``cde_reset_sync``
      - every SRAM, clock gate and synchronizer
 
-The number of engines is the parameter ``NUM_ENGINES`` (planned 3, lowest 2).
-The sample bus width and the throughput figures follow it.
+The number of engines is the parameter ``NUM_ENGINES``, which can be 2 or 3
+and is set to 2 by the sizing rule below. The sample bus width and the
+throughput figures follow it.
 
 Numerics
 --------
@@ -334,9 +338,9 @@ discarding of overlapped outputs follows its Section 3.5.2.
 
 The block length follows from three conditions:
 
-* Each engine takes one sample per cycle, and three engines must take 2.25
-  new samples per cycle, so every block is three quarters new and the overlap
-  is a quarter of the block.
+* Each engine takes one sample per cycle, and two engines must take 1.5 new
+  samples per cycle, so every block is three quarters new and the overlap is
+  a quarter of the block.
 * The output transform keeps 0.8 of the input bins (1.2 over 1.5 samples per
   symbol) and must be a power of two, so the block is 1.25 times a power of
   two (160, 320 or 640).
@@ -434,9 +438,10 @@ Modes and scan
 * ``func`` has ``scan_en`` low. ``shift`` has ``scan_en`` high, and both
   clocks run at 100 MHz from their ports.
 * Full scan with 16 chains. Chains 0 to 14 are on ``clk`` and are balanced
-  by location, five to an engine band, with the input and output unit flops
-  joining the chains of the nearest band. Chain 15 holds the ``reg_clk``
-  flops of the register port, so no chain mixes clocks.
+  by location, cut into stripes of equal flop count from south to north
+  across the two engine bands. The input and output unit flops join the
+  chain of their stripe. Chain 15 holds the ``reg_clk`` flops of the
+  register port, so no chain mixes clocks.
 * Every clock gate is an ICG cell behind ``cde_clock_gate`` with its test
   enable on ``scan_en``, so every gate is open in shift.
 
@@ -560,7 +565,7 @@ Arrangement
 * Data flows west to east. The input unit is a strip along the west edge and
   the output unit a strip along the east edge. The register port sits at the
   east end of the south edge.
-* Three horizontal engine bands of 60.48 um, engine 0 at the south.
+* Two horizontal engine bands of 60.48 um, engine 0 at the south.
 * Macro columns by stage, west to east: input buffers, radix-5 feedback with
   the FFT delay line, coefficients with reorder, IFFT delay lines, output
   FIFO. In each column an engine's macros lie in its own band.
@@ -726,7 +731,7 @@ Clock tree
 ----------
 
 * ``clk`` enters at the middle of the south edge. Its trunk runs north to
-  the centre of the core and branches to the three engine bands, the west
+  the centre of the core and branches to the two engine bands, the west
   strip and the east strip. The middle of the south edge is about equally far
   from the west and east port registers.
 * The engine gates sit at the root of each band's branch, and the IFFT and
@@ -797,44 +802,54 @@ All figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
      - with scan flops, clock gates, OCV and uncertainty
 
 The first flops of the sample bus sit within a few micrometres of the west
-pins, and the write logic for the three input buffers is the next stage. The
+pins, and the write logic for the two input buffers is the next stage. The
 register port's input paths are single flops near the south pins.
 
 Sizing
 ------
 
-* ``NUM_ENGINES`` is planned at 3, with 2 as the lowest value. The sample
-  bus width follows it, as do the throughput goals (0.75 new samples in and
-  0.6 out per cycle for each engine).
+* ``NUM_ENGINES`` can be 2 or 3. The sample bus width follows it, as do the
+  throughput goals (0.75 new samples in and 0.6 out per cycle for each
+  engine).
 * Cells are counted at the first synthesis, made with the settings that
   close timing. The placed-instance count that follows (with scan, clock
   tree and hold buffers) is compared with the planned 82,000 placed
   instances. ``NUM_ENGINES`` is then set within its range to come nearest
   and fixed before the pins are placed.
-* The sign-off command fits about 110,000 synthesized cells in one level.
-  The drop adds about 8%, so three engines must stay below about 100,000
-  synthesized cells in the base. Above that we harden ``cde_engine`` as its
-  own partition rather than cut an engine.
+* The sign-off command fits about 110,000 synthesized cells of one flat
+  level in a whole run on this machine. The drop adds about 8%, so the base
+  must stay below about 100,000 synthesized cells.
 
-The count came out well above the estimate (runs synth-1, synth-2 and
-route-8):
+Three engines came out well above the estimate (runs synth-1, synth-2 and
+route-8). The two-engine column is scaled from those counts and will be
+replaced by the counts of the two-engine netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - count
-     - three engines
+     - three engines, measured
+     - two engines, scaled estimate
    * - synthesized cells, first synthesis
      - 129,283
+     -
    * - synthesized cells, with exact constant twiddles at the W8 and W16 stages
      - 117,058 (24,210 registers)
+     - about 79,000
    * - placed cells after the tree, hold repair and routing
      - 130,064
+     - about 88,000
 
-``NUM_ENGINES`` stays at 3, because the throughput goals of 2250 new samples
-in and 1800 out per 1000 cycles need three engines. The base revision still
-fits one whole sign-off run of the flat level on this machine. Whether
-``cde_engine`` is hardened before the drop, as the rule above asks, is open.
+The rule sets ``NUM_ENGINES`` to 2. Three engines are 59% over the planned
+82,000 placed instances, and their 117,058 synthesized cells are already
+above the 110,000 of one sign-off run before the drop adds its 8%. Two
+engines come nearer, at about 88,000 placed instances, and their about
+79,000 synthesized cells stay below 100,000, so the drop fits one run.
+
+We therefore withdraw the fallback of hardening ``cde_engine`` as its own
+partition. Every unit and all 12 SRAMs of each engine stay at full size, and
+nothing is cut or padded. The throughput goals become 1500 new samples in and
+1200 out per 1000 cycles, and the chip makes up the rate with more slices.
 
 Final drop
 ----------
