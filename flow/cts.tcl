@@ -67,6 +67,7 @@ proc sram_gate {iterm} {
 # Each SRAM gate hangs from a leaf of the tree. Where the SRAM leads its registers by less than the aim, the gate
 # moves up one level, unless that overshoots the aim by more than the allowance. The net above stays in the
 # gate's own branch, so no enable is bypassed.
+set db [ord::get_db]
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -107,6 +108,150 @@ foreach inst [lsort -unique $emptied] {
     incr removed
 }
 puts "cts: $moved SRAM clock gates moved up one level, $removed emptied leaves removed"
+
+# PORT REGISTERS
+# The tree leaves the free-running registers about 20 ps ahead of the mean, which the gated half pulls late, and
+# the port budgets count from that mean. The sample and output bus registers therefore hang in small groups from
+# leaf buffers of their own. Each group's buffer size and the free-running net that feeds it are chosen by the
+# arrivals that they give, so that the worst register of the group is nearest the mean at both corners.
+proc free_clock_nets {port} {
+    set nets {}
+    set queue [list [[ord::get_db_block] findNet $port]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
+            lappend queue [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $nets
+}
+
+# Registers sorted by y are cut at their widest gap until each group is short and small enough for one buffer.
+proc port_groups {registers} {
+    set sorted [lsort -integer -index 0 [lmap inst $registers {list [lindex [$inst getLocation] 1] $inst}]]
+    set extent [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
+    if {[llength $sorted] <= $::port_group_size && $extent <= [ord::microns_to_dbu $::port_group_height]} {
+        return [list [lmap entry $sorted {lindex $entry 1}]]
+    }
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index 0] - [lindex $sorted $index-1 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    concat [port_groups [lmap entry [lrange $sorted 0 $cut-1] {lindex $entry 1}]] \
+        [port_groups [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]]
+}
+
+# Worst offset from the mean over the registers' clock pins, at both corners.
+proc worst_offset {pins} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        foreach pin $pins {
+            set offset [expr {[arrival $pin $corner] - [dict get $::means $corner]}]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+        }
+    }
+    return $worst
+}
+
+set free_nets [free_clock_nets clk]
+set west {}
+set east {}
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+foreach name [port_registers {smp_* out_*}] {
+    set inst [$block findInst [string map {\\ ""} $name]]
+    if {[[$inst findITerm CLK] getNet] ni $free_nets} { error "port register $name is behind a clock gate" }
+    if {[lindex [$inst getLocation] 0] < $middle} { lappend west $inst } else { lappend east $inst }
+}
+set means {}
+foreach corner {slow fast} {
+    dict set means $corner [mean_arrival clk $corner]
+}
+set tap_radius [ord::microns_to_dbu $port_tap_radius]
+set branch 0
+foreach registers [concat [port_groups $west] [port_groups $east]] {
+    set x 0
+    set y 0
+    foreach inst $registers {
+        lassign [$inst getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+    }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    set leaf [[[lindex $registers 0] findITerm CLK] getNet]
+    set net [odb::dbNet_create $block port_clock_$branch]
+    $net setSigType CLOCK
+    set pins {}
+    foreach inst $registers {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+        lappend pins [sta_pin $clock]
+    }
+
+    # For each size, the buffer's delay is measured on the registers' old leaf, then the free net whose arrival
+    # plus that delay is nearest the mean feeds it, and the result is measured again.
+    set choice ""
+    foreach master $port_clock_buffers {
+        set buffer [odb::dbInst_create $block [$db findMaster $master] port_clock_buffer_$branch]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $leaf
+        estimate_parasitics -placement
+        set delays {}
+        foreach corner {slow fast} {
+            set sum 0.0
+            foreach pin $pins {
+                set sum [expr {$sum + [arrival $pin $corner]}]
+            }
+            dict set delays $corner [expr {$sum / [llength $pins] - [arrival [sta_pin [driver $leaf]] $corner]}]
+        }
+        set tap ""
+        set tap_error 0.0
+        foreach candidate $free_nets {
+            set source [driver $candidate]
+            if {$source eq ""} continue
+            lassign [[$source getInst] getLocation] source_x source_y
+            if {abs($source_x - $x) + abs($source_y - $y) > $tap_radius} continue
+            set error 0.0
+            foreach corner {slow fast} {
+                set time [expr {[arrival [sta_pin $source] $corner] + [dict get $delays $corner]}]
+                set error [expr {max($error, abs($time - [dict get $means $corner]))}]
+            }
+            if {$tap eq "" || $error < $tap_error} {
+                set tap $candidate
+                set tap_error $error
+            }
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $tap
+        estimate_parasitics -placement
+        set worst [worst_offset $pins]
+        if {$choice eq "" || abs($worst) < abs([lindex $choice 2])} { set choice [list $master $tap $worst] }
+        foreach iterm [$buffer getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $buffer
+    }
+    lassign $choice master tap worst
+    set buffer [odb::dbInst_create $block [$db findMaster $master] port_clock_buffer_$branch]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $tap
+    puts [format "cts: %d port registers on %s, %s from %s, worst %.1f ps from the mean" [llength $registers] \
+        [$net getName] $master [$tap getName] $worst]
+    incr branch
+}
+estimate_parasitics -placement
 
 # TRUNK RULE
 # Trunks are the clock nets that reach no register or macro directly.

@@ -16,34 +16,46 @@ proc report_corners {stage} {
     report_tns -min -digits 1
 }
 
+# Mean clock arrival of the registers of a clock, macros aside.
+proc mean_arrival {clock corner} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        set time [arrival $pin $corner $clock]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+# Registers that a port's paths start or end at, by full name. The top instance stands for paths from port to
+# port.
+proc port_registers {ports} {
+    set registers {}
+    foreach inst [concat [get_fanout -from [get_ports $ports] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports $ports] -startpoints_only -only_cells]] {
+        set name [get_full_name $inst]
+        if {$name ne ""} { dict set registers $name 1 }
+    }
+    dict keys $registers
+}
+
 # Registers on port paths against the mean clock arrival of all registers of their clock, at each corner.
 proc report_port_registers {stage clock ports} {
-    set registers {}
-    foreach inst [get_fanout -from [get_ports $ports] -endpoints_only -only_cells] {
-        dict set registers [get_full_name $inst] 1
-    }
-    foreach inst [get_fanin -to [get_ports $ports] -startpoints_only -only_cells] {
-        dict set registers [get_full_name $inst] 1
-    }
+    set registers [port_registers $ports]
     foreach corner {slow fast} {
-        set sum 0.0
-        set count 0
-        set times {}
-        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-            set inst [$pin instance]
-            if {[get_property $inst is_macro]} continue
-            set time [arrival $pin $corner $clock]
-            if {$time eq ""} continue
-            set sum [expr {$sum + $time}]
-            incr count
-            if {[dict exists $registers [get_full_name $inst]]} { lappend times $time }
-        }
-        set mean [expr {$sum / $count}]
+        set mean [mean_arrival $clock $corner]
         set worst 0.0
-        foreach time $times {
+        set count 0
+        foreach name $registers {
+            set time [arrival [get_pins $name/CLK] $corner $clock]
+            if {$time eq ""} continue
+            incr count
             if {abs($time - $mean) > abs($worst)} { set worst [expr {$time - $mean}] }
         }
         puts [format "%s: %s port registers of %s (%d) within %.1f ps of the mean %.1f ps" \
-            $stage $corner $clock [llength $times] $worst $mean]
+            $stage $corner $clock $count $worst $mean]
     }
 }
