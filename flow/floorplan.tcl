@@ -184,16 +184,15 @@ set die_right [expr {$core_right + $core_margin}]
 set middle_x [expr {($core_left + $core_right) / 2}]
 set middle_y [expr {($core_bottom + $core_top) / 2}]
 
-# Lane k of the sample bus enters band k, so each input buffer's write path stays inside its engine.
+# Lane k of the sample bus enters band k, so each input buffer's write path stays inside its engine. Valid and
+# start reach every lane, so they enter at the middle of the edge.
 foreach engine [lsort -integer [dict keys $engines]] {
     set names [bus smp_data [expr {16 * $engine}] [expr {16 * $engine + 15}]]
     set centre [expr {$core_bottom + ($engine + 0.5) * $band_height}]
     set start [expr {$centre - 7.5 * $pin_pitch_west}]
-    if {$engine == $engine_count / 2} {
-        lappend names smp_valid smp_start
-    }
     place_row $names $pin_layer_horizontal west $start $pin_pitch_west
 }
+place_row {smp_valid smp_start} $pin_layer_horizontal west [expr {$middle_y - 0.5 * $pin_pitch_west}] $pin_pitch_west
 
 set names [concat [bus out_data 0 39] out_valid out_start [bus out_side 0 23]]
 set start [expr {$middle_y - ([llength $names] - 1) * $pin_pitch_east / 2}]
