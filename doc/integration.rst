@@ -26,10 +26,11 @@ revision.
      - position
    * - west
      - M4
-     - ``smp_data[0]`` to ``smp_data[31]`` from the south, then
-       ``smp_valid`` and ``smp_start``
-     - lane k (``smp_data[16k+15:16k]``) inside engine band k, engine 0 at
-       the south
+     - ``smp_data[0]`` to ``smp_data[15]``, ``smp_valid``, ``smp_start``,
+       ``smp_data[16]`` to ``smp_data[31]``, from the south
+     - lane k (``smp_data[16k+15:16k]``) centred on engine band k, engine 0
+       at the south, ``smp_valid`` and ``smp_start`` at the middle of the
+       edge
    * - east
      - M4
      - ``out_data[0]`` to ``out_data[39]``, ``out_valid``, ``out_start``,
@@ -128,7 +129,7 @@ Power
 -----
 
 The slice has one supply pair, ``VDD`` and ``VSS``, at 0.63 V to 0.7 V. Its
-current is estimated at about 220 mA per rail at 0.63 V, with each SRAM
+current is estimated at about 207 mA per rail at 0.63 V, with each SRAM
 modeled at 2 mW. This is an estimate until the sign-off power check of a
 routed revision gives the figure.
 

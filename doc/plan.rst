@@ -475,7 +475,6 @@ that port, or on the free-running clock for the input buffer's write port.
 Floorplan
 ---------
 
-We size the core from the first estimate of the logic and the macros.
 Utilization is the standard-cell area (taps, fill and decap aside) over the
 placeable area, which is the core less the macros, their halos and the hard
 placement blockages. It is measured after scan insertion and before timing
@@ -514,50 +513,34 @@ command's figure, which counts the macros.
      - 12
      - 3,434
 
-.. list-table:: Core size
-   :header-rows: 1
+The first estimate (11,500 um² of cells for three engines) gave a core of
+about 228 x 152 um. The outline is now set from the two-engine netlist of
+commit a63a02e (79,247 synthesized cells) for 59% by the definition above.
+The floorplan stage prints the expected figure from the netlist and the
+scan twins, and the core was sized until it read 58.9%. The placed design
+then measures 58.4%.
 
-   * - item
-     - area (um²)
-   * - standard cells, first estimate
-     - 11,500
-   * - placeable area at 59%
-     - 19,500
-   * - macros (three engines)
-     - 10,300
-   * - 2 um halos
-     - 4,950
-   * - core
-     - 34,750
-   * - outline at 1.5:1
-     - about 228 x 152 um
-
-Separate 2 um rings around the 36 macros would cover about 6,360 um². The
-macros of one stage sit side by side in their band, one halo width apart, so
-neighbouring rings share the gap and 4,950 um² remain.
-
-The outline is set again from the first synthesized netlist and frozen at RTL
-freeze. The netlist came out far larger than the estimate (runs first_synthesis
-and trial_placement in runs/), so the core was set from it:
-
-.. list-table:: Core from the netlist (commit 9aeb350)
+.. list-table:: Outline from the two-engine netlist
    :header-rows: 1
 
    * - item
      - value
    * - standard cells after the scan swap
-     - 18,660 um²
+     - 12,639 um²
+   * - macros, 24 of them
+     - 6,868 um²
    * - placeable area, rows less macros, halos and channel-mouth blockages
-     - 31,884 um²
+     - 21,632 um²
    * - utilization, plan's definition
-     - 58.5%
+     - 58.4%
+   * - sites and rows
+     - 4,090 sites of 0.054 um, 546 rows of 0.27 um, 273 rows per band
    * - core
-     - 272.16 x 181.44 um (49,380 um², 672 rows, one third per engine)
-   * - die
-     - 274.32 x 183.60 um
-
-The estimate's rule for the drop still holds in this outline: 8% more logic
-lands at about 63% (18,660 x 1.08 over 31,884 um²).
+     - 220.86 x 147.42 um (32,559 um², 1.50:1)
+   * - die, 1.08 um margin on each side
+     - 223.02 x 149.58 um
+   * - the drop, 8% more cells in the same outline
+     - 63.1% (12,639 x 1.08 over 21,632 um²)
 
 Arrangement
 ~~~~~~~~~~~
@@ -565,22 +548,75 @@ Arrangement
 * Data flows west to east. The input unit is a strip along the west edge and
   the output unit a strip along the east edge. The register port sits at the
   east end of the south edge.
-* Two horizontal engine bands of 60.48 um, engine 0 at the south.
+* Two horizontal engine bands of 73.71 um, engine 0 at the south.
 * Macro columns by stage, west to east: input buffers, radix-5 feedback with
   the FFT delay line, coefficients with reorder, IFFT delay lines, output
   FIFO. In each column an engine's macros lie in its own band.
-* The columns take about 138 um of the 272 um width with their halos. The
-  rest holds the two edge strips and the logic between the columns.
+* Macros hang from the top of their band. The tallest (42 um) leave a
+  channel of 31.7 um along the band's south side, where the transform logic
+  and the east-west wiring of the engine run under the macros.
 * Macros keep their M4 pin edge facing the logic that uses them, unrotated
   or mirrored about the y axis only. Two macros of a stage stand back to back
   where they share a gap, pin edges outward.
-* Halos and soft blockages keep the mouths of the macro channels free of
-  unrelated logic.
-* Beside each engine's multiply we keep a region of about 10 x 48 um under a
-  soft blockage for the timing-error estimator. The estimator's 310 um² of
-  cells per engine fill it at about 64%.
+* Halos of 2 um and soft blockages 2 um deep keep the mouths of the macro
+  channels free of unrelated logic.
 * The one-word delay stage of each transform is placed compactly, next to
   the stage that feeds it.
+
+.. list-table:: One band from west to east
+   :header-rows: 1
+
+   * - space before (um)
+     - stage
+     - macros
+     - orientation
+   * - 10
+     - input buffer, even words
+     - ``fakeregfile_128x64``
+     - MY
+   * - 12
+     - input buffer, odd words
+     - ``fakeregfile_128x64``
+     - R0
+   * - 10, 12
+     - radix-5 feedback
+     - two ``fakeregfile_64x64``
+     - MY, R0
+   * - 0
+     - FFT delay 32
+     - ``fakeregfile_32x46``
+     - MY
+   * - 18.5
+     - coefficients
+     - ``fakeram_256x64``
+     - R0
+   * - 0, 12
+     - reorder
+     - two ``fakeram7_256x32``
+     - MY, R0
+   * - 10, 0, 10
+     - IFFT delays 128, 64, 32
+     - ``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``
+     - R0, MY, R0
+   * - 12.3
+     - output FIFO
+     - ``fakeregfile_128x64``
+     - R0
+   * - 10
+     - east strip, output unit
+     -
+     -
+
+The macros take 104.12 um of the 220.86 um width. The fixed spaces take 86
+um, and the rest is shared out in the ratio 3 to 2 to the gaps before the
+coefficient RAM and the output FIFO, which hold the multiply and the IFFT's
+last stages.
+
+The 18.5 um gap west of each coefficient RAM, where the multiply sits, is
+the widest between the columns, with the band's south channel below it. The
+timing-error estimator of the final revision takes its input from the
+multiply, so its cells (about 8% more logic) are placed there. The final
+revision is placed anew in this outline, with the macros, pins and grid kept.
 
 Pins
 ~~~~
@@ -595,8 +631,8 @@ Pins
    * - west
      - M4
      - ``smp_data``, ``smp_valid``, ``smp_start``
-     - lane k inside band k, ``smp_valid`` and ``smp_start`` in the middle
-       of band 1
+     - lane k centred on band k at a 1.44 um pitch, ``smp_valid`` and
+       ``smp_start`` at the middle of the edge between the lanes
    * - east
      - M4
      - ``out_data``, ``out_valid``, ``out_start``, ``out_side``
@@ -622,7 +658,7 @@ Power grid
 
 We derive the grid from an estimate of the current, because no power figure
 from a run exists yet. The estimate is about 4 W/mm² over the core, with the
-36 SRAMs at 2 mW each (72 mW) inside it. SRAM power and every IR figure that
+24 SRAMs at 2 mW each (48 mW) inside it. SRAM power and every IR figure that
 rests on it are estimates.
 
 .. list-table:: Current estimate
@@ -630,10 +666,10 @@ rests on it are estimates.
 
    * - item
      - value
-   * - core power, 4 W/mm² over 228 x 152 um
-     - about 140 mW
+   * - core power, 4 W/mm² over 220.86 x 147.42 um
+     - about 130 mW
    * - current per rail at 0.63 V (at 0.7 V)
-     - 220 mA (200 mA)
+     - 207 mA (186 mA)
    * - current density at 0.63 V
      - 6.35 uA/um²
    * - static drop limit per rail, 2.5% of 0.63 V
@@ -741,30 +777,33 @@ Clock tree
   macros' 50 ps hold, so none of the about 2,100 SRAM inputs needs a chain of
   hold buffers. The flop-to-SRAM paths have the setup margin for this, and
   the SRAM-to-flop paths gain the same 50 ps.
-* The tree brings the port registers on the west, east and south edges
-  within 30 ps of the mean arrival of their clock.
+* The sample-bus and output-bus registers hang in small groups from leaf
+  buffers of their own. The tree stage picks each buffer's size and the
+  free-running net that feeds it so that the group's worst register lands
+  nearest the mean arrival of all ``clk`` registers at SS and FF. The gated
+  half of the registers arrives about 50 ps after the free-running half, so
+  without this the port registers sat about 25 ps ahead of the mean.
 * ``reg_clk`` runs from the middle of the south edge to the register port at
   its east end and has a local tree there. It drives only the register
   port's ``reg_clk`` side and scan chain 15.
 
-As built (commit d648db8), ``clk`` has 23,707 sinks under 1,159 buffers,
-seven to nine levels deep, with 294 to 356 ps of insertion at SS. The tree
-builder hangs the SRAM clock gates from leaves that already arrive 25 to 50
-ps ahead of the register leaves. The tree stage then moves a gate one level
-up where its SRAM leads by less than 50 ps and the move keeps the lead under
-90 ps, which it did for 39 of the 63 SRAM clock pins. The leads come out at 32
-to 98 ps at SS (median about 55 ps) and 18 to 51 ps at FF, and only 6 SRAM
-inputs needed a hold buffer. One tree level is about 30 ps, so a tighter
-spread would need a delay cell per gate. The trunks carry a rule of double
-width and spacing. ``reg_clk`` has 122 sinks under 8 buffers and about 95 ps
-of insertion.
+As built (commit 2dc579d), ``clk`` has
+16,431 sinks under 872 buffers, up to eight levels deep, with 210 to 360 ps
+of insertion at SS after routing (mean 302 ps). The tree builder hangs the
+SRAM clock gates from leaves that already arrive ahead of the register
+leaves. The tree stage then moves a gate one level up where its SRAM leads
+by less than 50 ps and the move keeps the lead under 90 ps, which it did for
+24 of the 42 SRAM clock pins. The leads come out at 37 to 95 ps at SS
+(median 65 ps) and 22 to 55 ps at FF. One tree level is about 30 ps, so a
+tighter spread would need a delay cell per gate. The trunks carry a rule of
+double width and spacing. ``reg_clk`` has 122 sinks under 9 buffers and
+about 65 ps of insertion.
 
-The port registers of ``clk`` land within 18 ps of the mean at SS and 16 ps
-at FF after routing, against the 30 ps rule. The tree's 5% OCV on about 330
-ps of insertion puts about 33 ps between the reference register's late clock
-and a port register's early clock, which the sample-bus budget below does not
-show. The flow keeps a 10 ps setup margin through hold repair so that the
-hold padding on ``smp_*`` at FF does not break setup at SS.
+The six port-register groups come out 6 to 11 ps from the mean at the tree
+stage. After routing the worst port register of ``clk`` is 7.4 ps from the
+mean at SS and 13.4 ps at FF, against the 33 ps rule. The flow keeps a 10 ps
+setup margin through hold repair so that the hold padding on ``smp_*`` at FF
+does not break setup at SS.
 
 Timing budgets
 --------------
