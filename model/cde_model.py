@@ -360,3 +360,73 @@ def pack_output_sample(sample):
 
 def unpack_output_sample(word):
     return unpack_sample(word, 10)
+
+
+# TIMING-ERROR ESTIMATOR
+# Pairs of roll-off bins 213 FFT bins apart, taken from the reorder contents in IFFT order m. The first bin of a
+# pair is FFT bin m (91 to 122) and the second FFT bin m + 107, which is IFFT index m + 43.
+
+ESTIMATOR_FIRST = 91
+ESTIMATOR_PAIRS = 32
+ESTIMATOR_SPACING = 43
+ESTIMATOR_BIN_WIDTH = 8
+ESTIMATOR_BIN_SHIFT = 4
+ESTIMATOR_SUM_WIDTH = 22
+ESTIMATOR_ROTATION_DEGREES = 60.0
+ESTIMATOR_SHIFT = 8
+SIDE_WIDTH = 24
+
+
+def estimator_pairs():
+    """IFFT indices of the first and second bin of every pair."""
+    first = ESTIMATOR_FIRST + np.arange(ESTIMATOR_PAIRS)
+    return first, first + ESTIMATOR_SPACING
+
+
+def estimator_rotation(fraction_bits=10):
+    angle = np.radians(ESTIMATOR_ROTATION_DEGREES)
+    return int(quantize(np.cos(angle), fraction_bits)), int(quantize(np.sin(angle), fraction_bits))
+
+
+def timing_sum(reordered):
+    """Sum over the pairs of the second bin times the conjugate of the first, both rounded to 8 bits."""
+    reordered = as_samples(reordered)
+    first_index, second_index = estimator_pairs()
+    first = stage_output(reordered[..., first_index, :], ESTIMATOR_BIN_SHIFT, ESTIMATOR_BIN_WIDTH)
+    second = stage_output(reordered[..., second_index, :], ESTIMATOR_BIN_SHIFT, ESTIMATOR_BIN_WIDTH)
+    real = second[..., 0] * first[..., 0] + second[..., 1] * first[..., 1]
+    imag = second[..., 1] * first[..., 0] - second[..., 0] * first[..., 1]
+    return complex_pack(np.sum(real, axis=-1), np.sum(imag, axis=-1))
+
+
+def rotate_sum(block_sum):
+    """Block sum times the rotation constant, exact."""
+    cosine, sine = estimator_rotation()
+    block_sum = np.asarray(block_sum, dtype=np.int64)
+    real = cosine * block_sum[..., 0] - sine * block_sum[..., 1]
+    imag = sine * block_sum[..., 0] + cosine * block_sum[..., 1]
+    return complex_pack(real, imag)
+
+
+def timing_estimate(reordered):
+    """Timing error and level of a block (or a stack), the imaginary and real part of the rotated sum."""
+    rotated = rotate_sum(timing_sum(reordered))
+    error = round_shift(rotated[..., 1], ESTIMATOR_SHIFT)
+    level = round_shift(rotated[..., 0], ESTIMATOR_SHIFT)
+    return error, level
+
+
+def engine_timing(block, words, numerics=HARDWARE):
+    """Takes 320 8-bit input samples (or a stack of blocks) and returns the timing error and level."""
+    samples = 8 * as_samples(block)
+    reordered = select_in_band(fft320(samples, numerics), words, numerics)
+    return timing_estimate(reordered)
+
+
+def side_beats(error, level):
+    """out_side of the first two beats of an output block, as unsigned 24-bit words."""
+    mask = (1 << SIDE_WIDTH) - 1
+    for value in (int(error), int(level)):
+        if not -(1 << (SIDE_WIDTH - 1)) <= value < (1 << (SIDE_WIDTH - 1)):
+            raise ValueError("estimator value %d does not fit %d bits" % (value, SIDE_WIDTH))
+    return int(error) & mask, int(level) & mask

@@ -51,6 +51,14 @@ def output_file(outputs, length_km, gain):
     return lines + ["%05x" % model.pack_output_sample(sample) for block in outputs for sample in block]
 
 
+def side_file(estimates, lines):
+    """out_side of beats 0 and 1 of every output block, timing error then level."""
+    words = [model.side_beats(error, level) for error, level in zip(*estimates)]
+    lines = header(lines + ["%d blocks, out_side of beat 0 (timing error) and beat 1 (level), 24 bits each"
+                            % len(words)])
+    return lines + ["%06x" % word for pair in words for word in pair]
+
+
 def stress_stream():
     """Full-scale segments that drive FFT stages 5 and 6, the multiply, the IFFT and the output into saturation."""
     generator = np.random.default_rng(STRESS_SEED)
@@ -86,6 +94,8 @@ def generate():
         outputs = model.engine_block(blocks, words)
         files["coef%s.hex" % suffix] = coefficient_file(words, length_km, gain)
         files["blocks_out%s.hex" % suffix] = output_file(outputs, length_km, gain)
+        files["blocks_side%s.hex" % suffix] = side_file(model.engine_timing(blocks, words), [
+            signal_settings(), "coefficients: %d km, gain %.2f" % (length_km, gain)])
 
     stress_blocks = snr.make_blocks(stress_stream(), STRESS_BLOCK_COUNT)
     stress_words = model.coefficient_words(stress_response())
@@ -103,6 +113,8 @@ def generate():
         "blocks_stress_in.hex through the engine with coef_stress.hex",
         "%d blocks of 192 samples {I10, Q10} in output order" % STRESS_BLOCK_COUNT,
     ]) + ["%05x" % model.pack_output_sample(sample) for block in stress_outputs for sample in block]
+    files["blocks_stress_side.hex"] = side_file(model.engine_timing(stress_blocks, stress_words), [
+        "blocks_stress_in.hex through the engine with coef_stress.hex"])
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 

@@ -57,8 +57,11 @@ def symbols(count, order, generator):
     return (amplitude[:, 0] + 1j * amplitude[:, 1]) / math.sqrt(2 * (levels * levels - 1) / 3)
 
 
-def received_signal(sample_count, length_km, order=16, seed=1):
-    """Periodic RRC signal after the fibre, at 1.5 samples per symbol, not yet quantized."""
+def received_signal(sample_count, length_km, order=16, seed=1, delay=0.0):
+    """Periodic RRC signal after the fibre, at 1.5 samples per symbol, not yet quantized.
+
+    A delay in symbols shifts the whole signal later against the sample grid.
+    """
     half_count = (sample_count + 2) // 3
     symbol_count = 2 * half_count
     total = 3 * half_count
@@ -70,6 +73,8 @@ def received_signal(sample_count, length_km, order=16, seed=1):
     frequency = signed * INPUT_RATE / total
     spectrum = np.fft.fft(data)[signed % symbol_count]
     spectrum = spectrum * rrc_amplitude(frequency) * np.exp(-1j * dispersion_phase(frequency, length_km))
+    if delay:
+        spectrum = spectrum * np.exp(-2j * np.pi * frequency * delay / SYMBOL_RATE)
     signal = np.fft.ifft(spectrum)
     return signal[:sample_count], data
 

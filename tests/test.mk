@@ -10,6 +10,7 @@ test: test-model test-unit test-function test-flow test-checks
 
 test-model:
 	python3 model/test_model.py
+	python3 model/test_estimator.py
 	python3 model/gen_cases.py --check
 	python3 model/snr.py --blocks 60
 
