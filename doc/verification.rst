@@ -19,9 +19,11 @@ flip-flops, at RTL or in a netlist without delays.
 * The sample driver takes one beat per ``clk`` cycle from the running test
   and idles the bus in any cycle that no test fills. In runs that ask for it,
   idle cycles carry random data and a random ``smp_start``.
-* Lane k of group g carries block 3g + k of blocks_in.hex. Some runs rotate
-  the lanes, so that a block reaches another engine. Every block stands
-  alone, so its expected output does not change.
+* The bench is written for ``NUM_ENGINES`` = 2, so the bus has two lanes
+  and a group is two blocks. Lane k of group g carries block 2g + k of
+  blocks_in.hex, and the 60 blocks make 30 groups. Some runs rotate the
+  lanes, so that a block reaches the other engine. Every block stands alone,
+  so its expected output does not change.
 * The register host presents a request at a falling edge of ``reg_clk``,
   holds it until it sees ``reg_ack``, and presents the next one a cycle
   later. This is the back-to-back case of the handshake. A seed can add
@@ -60,11 +62,13 @@ Runs
      - content
      - review finding
    * - ``+test=workload``
-     - Load coef.hex back to back, then 20 groups at full rate. Measures
+     - Load coef.hex back to back, then 30 groups at full rate. Measures
        ``samples_in_per_kcycle`` over 16 groups from the first beat of
        group 2 to that of group 18, and ``samples_out_per_kcycle`` from the
-       first beat of block 6 to that of block 54. Prints the steady window
-       as ``power_from_ns`` and ``power_to_ns``.
+       first output beat of block 4 to that of block 36 (the same 16
+       groups). Prints the steady window, from the first output beat of
+       block 4 to the last input beat, as ``power_from_ns`` and
+       ``power_to_ns``.
      - DR-9
    * - ``+test=coef +seed=1``
      - Load all 256 words with the engines stopped and read them back.
@@ -74,7 +78,7 @@ Runs
        read and rewritten with their own values against the multiply.
      - DR-2
    * - ``+test=gaps +seed=1``, ``+seed=2``
-     - 4 groups at full rate, then 16 groups with one gap of one or two
+     - 4 groups at full rate, then 26 groups with one gap of one or two
        cycles each, so the blocks complete later against the frame until
        one completes just after a frame boundary. Then 6 groups with random
        gaps on rotated lanes. Register reads alongside.
@@ -82,7 +86,7 @@ Runs
    * - ``+test=drain``
      - 5 groups, a pause of 4000 cycles with every block out and
        ``STATUS`` zero, a restart with 4 groups, then a single group on
-       its own (576 samples with no further input).
+       its own (384 output samples with no further input).
      - DR-1
    * - ``+test=framing +seed=3``
      - Start inside a block, start on beat 319, stray beats ahead of a
@@ -124,7 +128,7 @@ Runs
        after 65540 errors, ``BLOCK_COUNT``.
      -
    * - ``+test=stress +seed=9``
-     - The 12 stress blocks with coef_stress.hex on all three lane
+     - The 12 stress blocks with coef_stress.hex on both lane
        rotations, with random gaps, random idle data and ``smp_start``,
        and random register traffic.
      - DR-9
@@ -155,7 +159,8 @@ Results
 -------
 
 All twelve runs pass on the RTL in Verilator 5.046 and in the four-state
-simulator.
+simulator. The figures below are from the sign-off command's run in
+Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -165,74 +170,80 @@ simulator.
      - blocks checked
      - latency max
    * - workload
-     - 28,836
+     - 31,937
      - 60
-     - 1553
+     - 1457
    * - coef
-     - 51,751
-     - 18
-     - 1553
-   * - gaps, seed 1
-     - 32,027
-     - 78
-     - 1871
-   * - gaps, seed 2
-     - 32,039
-     - 78
-     - 1870
-   * - drain
-     - 35,061
-     - 33
-     - 1553
-   * - framing
-     - 29,016
-     - 24
-     - 1869
-   * - core_reset
-     - 32,776
-     - 21
-     - 1553
-   * - reg_reset
-     - 29,016
-     - 36
-     - 1855
-   * - stale
-     - 41,370
-     - 40
-     - 1553
-   * - coef_change
-     - 47,493
-     - 165
-     - 1867
-   * - registers
-     - 99,601
+     - 51,643
      - 12
-     - 1553
+     - 1457
+   * - gaps, seed 1
+     - 35,121
+     - 72
+     - 1775
+   * - gaps, seed 2
+     - 35,145
+     - 72
+     - 1774
+   * - drain
+     - 34,965
+     - 22
+     - 1457
+   * - framing
+     - 28,932
+     - 16
+     - 1773
+   * - core_reset
+     - 32,519
+     - 14
+     - 1457
+   * - reg_reset
+     - 28,902
+     - 24
+     - 1759
+   * - stale
+     - 40,884
+     - 26
+     - 1457
+   * - coef_change
+     - 47,289
+     - 110
+     - 1771
+   * - registers
+     - 99,493
+     - 8
+     - 1457
    * - stress
-     - 31,079
-     - 36
-     - 1861
+     - 31,019
+     - 24
+     - 1765
 
-The workload gives 2250 samples in and 1800 samples out per 1000 cycles.
+The workload gives 1500 samples in and 1200 samples out per 1000 cycles.
 Register accesses took at most 6 ``reg_clk`` cycles. The twelve runs take
-about 3 s of simulation in Verilator. The same runs also pass with every
+about 2.5 s of simulation in Verilator. The same runs also pass with every
 register and memory started at ones and at random values.
 
 The sign-off command's coverage check gives 99.7% of lines and 99.2% of
-branches. Its mutant draw catches 26 of 30 mutants over all modules and 17 of
-20 in control logic. From reading the RTL, the survivors appear to change no
-output that the ports can show, but none has been proved so, and they stay
-listed as weaknesses of the bench:
+branches. Its mutant draw catches 18 of 20 mutants in control logic, but only
+25 of 30 over all modules, which is under the bar of 85%, so the mutant check
+fails. We read every survivor against the RTL and found none that changes
+what the interface specification defines at the ports, so no run was added
+for them. None has been proved equivalent, and they stay listed as
+weaknesses of the bench (runs/function_checks.rst gives the places):
 
-* a clock enable forced on (coefficient RAM), which only costs power
+* the coefficient clock of engine 0 forced on, which only costs power
 * the negative saturation of a radix-5 output, which no input reaches
-  because the butterfly's gain keeps it within 1616
-* the access count of engine 1's coefficient slot, whose earlier ``done``
-  is hidden by engine 0, which the port also waits for
-* a read flag of engine 1's coefficient RAM set on writes, whose data no
-  output uses
-* repeated frame starts in two transform stages, which fall at the same
-  phase as the real ones, and a FIFO read enable kept over a reset
+  because the butterfly keeps every output within 1610
+* the access count of engine 1's coefficient slot, which could only bring
+  ``reg_ack`` earlier if engine 1 were granted after engine 0, but both
+  engines run the same frames and are granted together
+* a read flag of engine 1's coefficient RAM set on writes, whose word no
+  product that reaches the FIFO uses
+* a read enable forced on at the pin of an FFT delay-line macro whose read
+  clock the same enable gates
+* a start-pending flag of an FFT stage inverted, which fires at the same
+  position as the real one, and a tag that an IFFT stage loads early but
+  the next stage reads only with the frame start
 
 Not checked
 -----------

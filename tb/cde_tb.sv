@@ -3,14 +3,16 @@
 module cde_tb;
 
   // SIZES
-  localparam int LANES = 3;
+  localparam int NUM_ENGINES = 2;
+  localparam int LANES = NUM_ENGINES;
+  localparam int BUS_WIDTH = 16 * LANES;
   localparam int BLOCK_LENGTH = 320;
   localparam int OUTPUT_LENGTH = 192;
   localparam int OUTPUT_BEATS = 96;
   localparam int BLOCKS = 60;
-  localparam int GROUPS = 20;
+  localparam int GROUPS = BLOCKS / LANES;
   localparam int STRESS_BLOCKS = 12;
-  localparam int STRESS_GROUPS = 4;
+  localparam int STRESS_GROUPS = STRESS_BLOCKS / LANES;
   localparam int FRAME = 320;
   localparam int COEFFICIENTS = 256;
   localparam int RESULT_SLOTS = 1024;
@@ -23,7 +25,7 @@ module cde_tb;
   localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h004;
   localparam logic [11:0] ADDR_SCRATCH = 12'h005;
   localparam logic [11:0] ADDR_COEF = 12'h800;
-  localparam logic [31:0] ID_VALUE = 32'h0CDE_0003;
+  localparam logic [31:0] ID_VALUE = 32'h0CDE_0000 | 32'(NUM_ENGINES);
   localparam logic [31:0] START_EARLY = 32'h1;
   localparam logic [31:0] START_MISSING = 32'h2;
   localparam logic [31:0] OVERFLOW = 32'h4;
@@ -85,7 +87,7 @@ module cde_tb;
   // DESIGN
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
-  logic [47:0] smp_data = '0;
+  logic [BUS_WIDTH-1:0] smp_data = '0;
   logic smp_valid = 1'b0;
   logic smp_start = 1'b0;
   logic reg_req = 1'b0;
@@ -157,16 +159,16 @@ module cde_tb;
     return blocks_out[block*OUTPUT_LENGTH+index];
   endfunction
 
-  // Lane k of group g carries block 3g + (k + lane_rotation) mod 3. Every block stands alone, so a
-  // rotation only moves blocks between engines.
+  // Lane k of group g carries block LANES * g + (k + lane_rotation) mod LANES. Every block stands alone,
+  // so a rotation only moves blocks between engines.
   int lane_rotation = 0;
 
   function automatic int lane_block(input int set, input int group, input int lane);
     return (group % (set == SET_STRESS ? STRESS_GROUPS : GROUPS)) * LANES + (lane + lane_rotation) % LANES;
   endfunction
 
-  function automatic logic [47:0] group_word(input int set, input int group, input int position);
-    logic [47:0] word;
+  function automatic logic [BUS_WIDTH-1:0] group_word(input int set, input int group, input int position);
+    logic [BUS_WIDTH-1:0] word;
     for (int lane = 0; lane < LANES; lane++) begin
       if (set == SET_STRESS)
         word[16*lane+:16] = stress_in[lane_block(set, group, lane)*BLOCK_LENGTH+position];
@@ -176,8 +178,11 @@ module cde_tb;
     return word;
   endfunction
 
-  function automatic logic [47:0] random48();
-    return {16'($urandom), 32'($urandom)};
+  function automatic logic [BUS_WIDTH-1:0] random_beat();
+    logic [BUS_WIDTH-1:0] word;
+    for (int lane = 0; lane < LANES; lane++)
+      word[16*lane+:16] = 16'($urandom);
+    return word;
   endfunction
 
   // OUTPUT MONITOR
@@ -504,7 +509,7 @@ module cde_tb;
   bit beat_pending = 1'b0;
   logic next_valid = 1'b0;
   logic next_start = 1'b0;
-  logic [47:0] next_data = '0;
+  logic [BUS_WIDTH-1:0] next_data = '0;
   bit idle_junk_data = 1'b0;
   bit idle_junk_start = 1'b0;
   int groups_accepted = 0;
@@ -523,11 +528,11 @@ module cde_tb;
       smp_valid = 1'b0;
       smp_start = idle_junk_start ? 1'($urandom) : 1'b0;
       if (idle_junk_data)
-        smp_data = random48();
+        smp_data = random_beat();
     end
   end
 
-  task automatic drive_beat(input logic valid, input logic start, input logic [47:0] data);
+  task automatic drive_beat(input logic valid, input logic start, input logic [BUS_WIDTH-1:0] data);
     next_valid = valid;
     next_start = start;
     next_data = data;
@@ -537,7 +542,7 @@ module cde_tb;
 
   task automatic drive_idle(input int cycles);
     repeat (cycles)
-      drive_beat(1'b0, idle_junk_start ? 1'($urandom) : 1'b0, idle_junk_data ? random48() : smp_data);
+      drive_beat(1'b0, idle_junk_start ? 1'($urandom) : 1'b0, idle_junk_data ? random_beat() : smp_data);
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -586,7 +591,7 @@ module cde_tb;
 
   task automatic send_strays(input int count);
     repeat (count)
-      drive_beat(1'b1, 1'b0, random48());
+      drive_beat(1'b1, 1'b0, random_beat());
   endtask
 
   task automatic wait_drained();
@@ -625,7 +630,7 @@ module cde_tb;
         last = 1'b0;
         do begin
           if (junk)
-            drive_beat(last | 1'($urandom), 1'($urandom), random48());
+            drive_beat(last | 1'($urandom), 1'($urandom), random_beat());
           else
             drive_idle(1);
           last = rst_n && edges_since_release == 5;
@@ -708,10 +713,14 @@ module cde_tb;
 
   // WORKLOAD
   // The rates are taken over 16 whole frames in steady state, from the first beat of group 2 to that of
-  // group 18 at the input and from the first beat of block 6 to that of block 54 at the output.
+  // group 18 at the input and from the first output beat of group 2's first block to that of group 18's.
+  localparam int WINDOW_FIRST = 2;
+  localparam int WINDOW_GROUPS = 16;
+
   task automatic test_workload();
     int input_cycles;
     int output_cycles;
+    int last_group;
     latency_limit = 6 * FRAME;
     reg_idle_junk = 1'b0;
     load_coefficients(SET_MAIN);
@@ -731,13 +740,14 @@ module cde_tb;
     wait_drained();
     check_counters(0, 0, "workload");
 
-    input_cycles = group_start_cycle[18] - group_start_cycle[2];
-    output_cycles = output_start_cycle[54] - output_start_cycle[6];
+    last_group = WINDOW_FIRST + WINDOW_GROUPS;
+    input_cycles = group_start_cycle[last_group] - group_start_cycle[WINDOW_FIRST];
+    output_cycles = output_start_cycle[last_group*LANES] - output_start_cycle[WINDOW_FIRST*LANES];
     $display("input window %0d cycles, output window %0d cycles", input_cycles, output_cycles);
-    $display("FIGURE samples_in_per_kcycle %0d", 16 * LANES * 240 * 1000 / input_cycles);
-    $display("FIGURE samples_out_per_kcycle %0d", 16 * LANES * OUTPUT_LENGTH * 1000 / output_cycles);
-    $display("FIGURE power_from_ns %0d", $rtoi(output_start_cycle[6] * period_ns));
-    $display("FIGURE power_to_ns %0d", $rtoi((group_start_cycle[19] + BLOCK_LENGTH) * period_ns));
+    $display("FIGURE samples_in_per_kcycle %0d", WINDOW_GROUPS * LANES * 240 * 1000 / input_cycles);
+    $display("FIGURE samples_out_per_kcycle %0d", WINDOW_GROUPS * LANES * OUTPUT_LENGTH * 1000 / output_cycles);
+    $display("FIGURE power_from_ns %0d", $rtoi(output_start_cycle[WINDOW_FIRST*LANES] * period_ns));
+    $display("FIGURE power_to_ns %0d", $rtoi((group_start_cycle[GROUPS-1] + BLOCK_LENGTH) * period_ns));
   endtask
 
   // COEFFICIENT LOAD AND READ-BACK
@@ -1151,7 +1161,7 @@ module cde_tb;
     wait_cycles(2 * FRAME);
     reg_expect(ADDR_STATUS, 0, "STATUS after the reset");
     check_counters(0, 0, "after a reset of stopped engines");
-    lane_rotation = 2;
+    lane_rotation = LANES - 1;
     for (group = 3; group < 6; group++)
       send_group(group, 0, 0);
     wait_drained();

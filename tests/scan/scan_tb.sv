@@ -54,7 +54,7 @@ module scan_tb;
   cde_slice dut (
     .clk(clk),
     .rst_n(1'b0),
-    .smp_data(48'h0),
+    .smp_data('0),
     .smp_valid(1'b0),
     .smp_start(1'b0),
     .out_data(out_data),

@@ -1,6 +1,6 @@
 // Testbench of the input unit and the engines against the reference model's block vectors.
 module engine_tb #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 2
 );
 
   localparam int BLOCK_LENGTH = 320;

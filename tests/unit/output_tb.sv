@@ -1,7 +1,7 @@
 // Unit bench of the output unit with behavioural engine output FIFOs.
 `timescale 1ns / 1ps
 module output_tb #(
-  parameter int NUM_ENGINES  = 3,
+  parameter int NUM_ENGINES  = 2,
   parameter int READ_LATENCY = 3
 );
 

@@ -2,7 +2,8 @@
 `timescale 1ns / 1ps
 module regport_tb;
 
-  localparam int NUM_ENGINES = 3;
+  localparam int NUM_ENGINES = 2;
+  localparam logic [31:0] ID_VALUE = 32'h0CDE_0000 | 32'(NUM_ENGINES);
 
   logic        clk = 0;
   logic        reg_clk = 0;
@@ -345,7 +346,7 @@ module regport_tb;
 
     // REGISTERS
     phase_begin();
-    expect_read(12'h000, 32'h0CDE_0003, "ID");
+    expect_read(12'h000, ID_VALUE, "ID");
     expect_read(12'h001, 32'h0, "STATUS after reset");
     expect_read(12'h002, 32'h0, "ERRORS after reset");
     expect_read(12'h003, 32'h0, "ERROR_COUNT after reset");
@@ -367,15 +368,15 @@ module regport_tb;
     end
     expect_read(12'h005, reference_scratch, "SCRATCH after unused writes");
     write(12'h000, 32'h1234_5678);
-    expect_read(12'h000, 32'h0CDE_0003, "ID after write");
+    expect_read(12'h000, ID_VALUE, "ID after write");
     phase_end("regport_registers");
 
     // STATUS
     phase_begin();
     for (int pattern = 0; pattern < 8; pattern++) begin
-      engine_busy = pattern[0] ? 3'b010 : 3'b000;
-      engine_waiting = pattern[1] ? 3'b100 : 3'b000;
-      engine_running = pattern[2] ? 3'b001 : 3'b000;
+      engine_busy = pattern[0] ? NUM_ENGINES'(2) : '0;
+      engine_waiting = pattern[1] ? NUM_ENGINES'(1) << (NUM_ENGINES - 1) : '0;
+      engine_running = pattern[2] ? NUM_ENGINES'(1) : '0;
       core_cycles(4);
       expect_read(12'h001, 32'(pattern), "STATUS");
     end

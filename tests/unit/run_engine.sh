@@ -44,8 +44,8 @@ run() {
   done
 }
 
-run 3 $TESTS
-run 2 burst late
+run 2 $TESTS
+run 3 burst late
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -49,7 +49,7 @@ run regport regport_tb "" \
   "$UNIT/regport_tb.sv" "$RTL/cde_regport.sv" "$RTL/cde_regport_host.sv" "$RTL/cde_regport_core.sv" \
   "$RTL/cde_sync.sv" "$RTL/cde_reset_sync.sv"
 
-for setting in "3 3" "3 1" "3 2" "3 5" "2 3"; do
+for setting in "2 3" "2 1" "2 2" "2 5" "3 3"; do
   set -- $setting
   run "output_${1}_$2" output_tb "-GNUM_ENGINES=$1 -GREAD_LATENCY=$2" \
     "$UNIT/output_tb.sv" "$RTL/cde_output.sv"

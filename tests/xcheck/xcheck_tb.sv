@@ -2,7 +2,8 @@
 
 module xcheck_tb;
 
-  localparam int LANES = 3;
+  localparam int NUM_ENGINES = 2;
+  localparam int LANES = NUM_ENGINES;
   localparam int BLOCK_LENGTH = 320;
   localparam int BLOCKS = 60;              // blocks in the vector file
   localparam int OUTPUT_BEATS = 96;
@@ -51,7 +52,7 @@ module xcheck_tb;
   // DESIGN
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
-  logic [47:0] smp_data = '0;
+  logic [16*LANES-1:0] smp_data = '0;
   logic smp_valid = 1'b0;
   logic smp_start = 1'b0;
   logic reg_req = 1'b0;
