@@ -160,6 +160,24 @@ proc worst_offset {pins} {
     return $worst
 }
 
+# The load pin of a net nearest a point stands for the net's arrival there, since a trunk's far end arrives later
+# than its driver.
+proc nearest_load {net x y} {
+    set nearest ""
+    set best 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match port_clock_buffer_* [[$iterm getInst] getName]]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $iterm
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} { return [driver $net] }
+    return $nearest
+}
+
 set free_nets [free_clock_nets clk]
 set west {}
 set east {}
@@ -196,8 +214,8 @@ foreach registers [concat [port_groups $west] [port_groups $east]] {
         lappend pins [sta_pin $clock]
     }
 
-    # For each size, the buffer's delay is measured on the registers' old leaf, then the free net whose arrival
-    # plus that delay is nearest the mean feeds it, and the result is measured again.
+    # For each size, the buffer's delay is measured on the registers' old leaf. The free nets whose arrival plus
+    # that delay come nearest the mean are tried in turn, and the best measured result is kept.
     set choice ""
     foreach master $port_clock_buffers {
         set buffer [odb::dbInst_create $block [$db findMaster $master] port_clock_buffer_$branch]
@@ -212,30 +230,29 @@ foreach registers [concat [port_groups $west] [port_groups $east]] {
             foreach pin $pins {
                 set sum [expr {$sum + [arrival $pin $corner]}]
             }
-            dict set delays $corner [expr {$sum / [llength $pins] - [arrival [sta_pin [driver $leaf]] $corner]}]
+            dict set delays $corner [expr {$sum / [llength $pins] - [arrival [sta_pin [nearest_load $leaf $x $y]] $corner]}]
         }
-        set tap ""
-        set tap_error 0.0
+        set ranked {}
         foreach candidate $free_nets {
-            set source [driver $candidate]
-            if {$source eq ""} continue
-            lassign [[$source getInst] getLocation] source_x source_y
-            if {abs($source_x - $x) + abs($source_y - $y) > $tap_radius} continue
+            if {[driver $candidate] eq ""} continue
+            set load [nearest_load $candidate $x $y]
+            lassign [[$load getInst] getLocation] load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > $tap_radius} continue
             set error 0.0
             foreach corner {slow fast} {
-                set time [expr {[arrival [sta_pin $source] $corner] + [dict get $delays $corner]}]
+                set time [expr {[arrival [sta_pin $load] $corner] + [dict get $delays $corner]}]
                 set error [expr {max($error, abs($time - [dict get $means $corner]))}]
             }
-            if {$tap eq "" || $error < $tap_error} {
-                set tap $candidate
-                set tap_error $error
-            }
+            lappend ranked [list $error $candidate]
         }
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $tap
-        estimate_parasitics -placement
-        set worst [worst_offset $pins]
-        if {$choice eq "" || abs($worst) < abs([lindex $choice 2])} { set choice [list $master $tap $worst] }
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$port_tap_trials - 1}]] {
+            set tap [lindex $entry 1]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $tap
+            estimate_parasitics -placement
+            set worst [worst_offset $pins]
+            if {$choice eq "" || abs($worst) < abs([lindex $choice 2])} { set choice [list $master $tap $worst] }
+        }
         foreach iterm [$buffer getITerms] {
             $iterm disconnect
         }

@@ -85,7 +85,12 @@ foreach {engine macros} [lsort -stride 2 -integer -index 0 $engines] {
         if {[regexp {^fill([0-9.]*)$} $space -> weight]} {
             set space [expr {($weight eq "" ? 1 : $weight) * $fill_space}]
         }
+        # A macro origin after a space sits on the site grid. Abutting macros stay flush, since a gap of a few
+        # nanometres between their obstructions breaks the spacing rules.
         set x [expr {$x + $space}]
+        if {$space > 0} {
+            set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+        }
         set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
         set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
         # Macros hang from the top of their band, so each band's channel runs along its south side.

@@ -1,7 +1,7 @@
 # OUTLINE
 set site_name asap7sc7p5t
-set core_sites 4090               ;# 220.86 um
-set core_rows 546                 ;# 147.42 um, two bands of 273 rows
+set core_sites 4070               ;# 219.78 um
+set core_rows 544                 ;# 146.88 um, two bands of 272 rows
 set core_margin 1.08              ;# 20 sites, 4 rows
 
 # LAYERS
@@ -98,10 +98,11 @@ set sram_lead_allowance 40.0      ;# ps over the lead that one level of the tree
 set trunk_scale 2                 ;# width and spacing of the trunks' rule
 set setup_margin 10.0             ;# ps, what routing took from the slack at global route
 set hold_margin 5.0               ;# ps
-set port_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set port_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set port_group_size 24            ;# registers on one port clock buffer
 set port_group_height 20.0        ;# um, the tallest group
 set port_tap_radius 40.0          ;# um from the registers to the net that feeds their buffer
+set port_tap_trials 8             ;# best predictions tried for each buffer size
 
 # ROUTING
 set pin_column_margin 0.06        ;# um of M5 blockage either side of each SRAM pin column
