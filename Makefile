@@ -34,7 +34,7 @@ export LIBERTY_FAST = $(CELL_LIBS_FAST) $(SRAM_VIEWS)
 
 include tools/flow.mk
 
-.PHONY: feed-points all synth floorplan scan pdn place cts global-route route finish gds ir early image check-floorplan clean
+.PHONY: pin-order feed-points all synth floorplan scan pdn place cts global-route route finish gds ir early image check-floorplan clean
 all: gds
 
 $(BUILD_DIR)/views/%.lib: $(LIB_DIR)/%.lib flow/sram_views.tcl
@@ -50,9 +50,12 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) constraints/$(DESIGN)_func.sdc tools/synth.tc
 # LAYOUT
 STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/$(DESIGN)_func.sdc
 
+# The final revision's floorplan stage takes the base revision's floorplan instead.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
 floorplan: $(BUILD_DIR)/1_floorplan.odb
-$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(STAGE_INPUTS)
-	$(call run_layout,1_floorplan,flow/floorplan.tcl)
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) $(STAGE_INPUTS)
+	$(call run_layout,1_floorplan,$(FLOORPLAN_SCRIPT))
 
 scan: $(BUILD_DIR)/2_scan.odb
 $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_floorplan.odb flow/scan_swap.tcl $(STAGE_INPUTS)
@@ -92,25 +95,34 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/8_final.def $@ > $(LOG_DIR)/gds.log 2>&1
 
 # HAND-OFF
-# Each corner's timing model is written in a session that holds that corner alone.
+# Each corner's timing model is written in a session that holds that corner alone, and each mode is reported in a
+# session of its own. The drop report is taken on the routed grid.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-.PHONY: handoff
-handoff: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl flow/pin_order.py \
-    flow/settings.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+.PHONY: handoff handoff-views
+handoff: handoff-views final-handoff-views
+
+handoff-views: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl \
+    flow/pin_order.py flow/ir.tcl flow/settings.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=slow $(call run_layout,handoff_slow,flow/handoff.tcl)
-	HANDOFF_CORNER=fast $(call run_layout,handoff_fast,flow/handoff.tcl)
+	for corner in slow fast; do for mode in func shift; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(call run_layout,handoff_$${corner}_$$mode,flow/handoff.tcl) || exit 1; \
+	done; done
+	IR_STAGE=8_final $(call run_layout,handoff_ir,flow/ir.tcl)
+	sed -n '/report_power\|IR drop\|Worstcase\|Average\|Supply voltage/,$$p' $(LOG_DIR)/handoff_ir.log > $(HANDOFF_DIR)/$(DESIGN)_ir.rpt
+	cp $(BUILD_DIR)/8_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(BUILD_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
 	$(PYTHON_EXE) flow/pin_order.py $(BUILD_DIR)/8_final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv
+	cmp doc/$(DESIGN)_pins.csv $(HANDOFF_DIR)/$(DESIGN)_pins.csv
+	ls $(HANDOFF_DIR)
 
 ir: $(BUILD_DIR)/4_place.odb flow/ir.tcl
-	$(call run_layout,ir,flow/ir.tcl)
+	IR_STAGE=4_place $(call run_layout,ir,flow/ir.tcl)
 
 # FEED POINTS
 # The sign-off command's power sources are the feed points that the drop analysis places on the M9 straps.
 feed-points: $(BUILD_DIR)/4_place.odb flow/ir.tcl flow/feed_points.py
-	$(call run_layout,ir,flow/ir.tcl)
+	IR_STAGE=4_place $(call run_layout,ir,flow/ir.tcl)
 	python3 flow/feed_points.py $(BUILD_DIR)/reports signoff/feed_points.toml
 
 # CHECKS
@@ -120,13 +132,50 @@ early: $(BUILD_DIR)/4_place.odb
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	CHECK_DEF=$(BUILD_DIR)/4_place.def openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan_check.tcl
 
+# The pin order for the neighbours is committed. Both revisions must give the same file.
+pin-order: $(BUILD_DIR)/8_final.odb flow/pin_order.py
+	$(PYTHON_EXE) flow/pin_order.py build/$(DESIGN)/8_final.def doc/$(DESIGN)_pins.csv
+
 image: doc/images/placement.png
 doc/images/placement.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl
 	magick $(BUILD_DIR)/placement_full.png -resize 800x -colors 32 doc/images/placement.png
 
+# FINAL REVISION
+# The frozen base's RTL and bench are copied, the patches of eco/ are applied to the copy, and the copy's netlist
+# is laid out by the base's stages in the base's outline, pins, macro placement and power grid.
+FINAL_DESIGN := $(DESIGN)_final
+FINAL_DIR := build/$(FINAL_DESIGN)
+FINAL_SOURCE := $(FINAL_DIR)/source
+ECO_PATCHES := eco/estimator.patch eco/bench.patch
+BASE_FLOORPLAN := $(FINAL_DIR)/base_floorplan.def
+FINAL_MAKE = $(MAKE) BUILD_DIR=$(FINAL_DIR) FLOORPLAN_SCRIPT=flow/final_floorplan.tcl \
+    FLOORPLAN_INPUTS=$(BASE_FLOORPLAN) BASE_FLOORPLAN=$(BASE_FLOORPLAN) \
+    RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(FINAL_SOURCE)/design.json'))['files']))")"
+export BASE_FLOORPLAN
+
+.PHONY: final-source final final-%
+final-source: $(FINAL_SOURCE)/design.json
+$(FINAL_SOURCE)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tests/unit/* model/*.py)
+	rm -rf $(FINAL_SOURCE)
+	mkdir -p $(FINAL_SOURCE)
+	cp -r rtl tb model tests design.json $(FINAL_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(FINAL_SOURCE) < $$patch || exit 1; done
+	python3 flow/final_design.py $(FINAL_SOURCE)
+
+$(BASE_FLOORPLAN): build/$(DESIGN)/1_floorplan.odb flow/base_floorplan.py
+	@mkdir -p $(dir $@)
+	python3 flow/base_floorplan.py build/$(DESIGN)/1_floorplan.def $@ $(SRAM_MASTERS)
+
+final: final-source $(BASE_FLOORPLAN)
+	$(FINAL_MAKE) gds
+
+# Any stage or check of the final revision, such as final-cts or final-check-floorplan.
+final-%: final-source $(BASE_FLOORPLAN)
+	$(FINAL_MAKE) $*
+
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(FINAL_DIR)
 
 include tests/test.mk

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_checkpoint 4_place
+load_checkpoint $::env(IR_STAGE)
 
 # LAYER RESISTANCE
 # The platform's RC settings give M8 and M9 no resistance, so they take the extraction rules' values.

@@ -3,10 +3,15 @@
 # detailed routing and GDS, the project's own checks on the layout, and the early sign-off on the placed DEF.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-model test-unit test-function test-flow test-checks
+.PHONY: test test-model test-unit test-function test-flow test-checks test-final flows
 
-test: test-model test-unit test-function test-flow test-checks
-	@echo "5 passed, 0 failed"
+test: test-model test-unit flows test-function test-flow test-checks test-final
+	@echo "6 passed, 0 failed"
+
+# Both revisions' layouts run side by side once the base floorplan stands.
+flows:
+	$(MAKE) floorplan
+	$(MAKE) -j 2 gds final
 
 test-model:
 	python3 model/test_model.py
@@ -30,7 +35,7 @@ test-flow: gds
 # PROJECT CHECKS
 # Scan shift through every chain, four-state outputs after reset, and equivalence of the synthesized and the last
 # netlist with the RTL. NETLIST_FINAL can name another netlist, such as the placed one.
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD_DIR)/checks
 PLACED_NETLIST := $(CHECK_DIR)/netlist/4_place.v
 NETLIST_FINAL ?= $(BUILD_DIR)/final.v
 XCHECK_FILES = tests/xcheck/xcheck_tb.sv $(RTL_FILES) tests/unit/sram_clock_gate_cell.v $(sort $(wildcard tb/models/*.v))
@@ -70,13 +75,30 @@ check-clocks: $(BUILD_DIR)/8_final.odb checks/clock_report.tcl
 	$(call run_layout,clock_report,checks/clock_report.tcl)
 	@grep -E "^clock |^FAIL|^CLOCK REPORT" $(LOG_DIR)/clock_report.log
 
+# FINAL REVISION
+# The same checks on the final revision, which also keeps the base's macro placement and power grid.
+test-final: final
+	$(FINAL_MAKE) check-floorplan
+	signoff run signoff/$(FINAL_DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/final_function
+	signoff run signoff/$(FINAL_DESIGN).toml --early $(FINAL_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/final_early
+	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log
+	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
+	sh $(FINAL_SOURCE)/tests/unit/run_estimator.sh
+	$(FINAL_MAKE) test-checks
+
 # SIGN-OFF
-# The whole sign-off: the layout to GDS from committed files, the sign-off command in full, then the project's own
-# checks. It needs up to about 36 GB and an hour, so it stays out of CI and runs with fewer jobs.
+# The whole sign-off of both revisions: the layouts to GDS from committed files, the sign-off command in full on each,
+# then the project's own checks. It needs up to about 36 GB and two hours, so it stays out of CI.
 SIGNOFF_FULL_JOBS ?= 4
 
 .PHONY: signoff
-signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS)
+signoff: gds final
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log
+	signoff run signoff/$(FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+	$(FINAL_MAKE) check-floorplan test-checks
+	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log
+	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
