@@ -147,3 +147,85 @@ that moves the count back to the FIFO write shows that the bench catches it.
        FIFO word and that word has left the read register.
      - ``test=drain`` (one group alone, with no further input),
        and the fault ``retire_at_fifo_write`` in the sign-off configuration
+
+Two-engine floorplan
+--------------------
+
+The change to two engines moved macros and pins, so the floorplan part of the
+plan was reviewed again by a reviewer who had no part in it and read only the
+requirements and the plan. Band height, channel widths and their M4 escape,
+the west pin pitch, the macro areas, the sizing figures and the timing
+budgets were recomputed and held. The faults it showed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - DR-13
+     - moderate
+     - No room was kept beside each multiply. The 14.4 um between the halos
+       west of the coefficient RAM (606 um² at the reviewed outline) already holds the registers of
+       two macros' pins and the multiply at 58%, so the estimator's 506 um²
+       per engine would fill it to 142%.
+     - The estimator reads the IFFT input, so it sits by the reorder
+       column, and the final revision is placed anew in the whole outline
+       rather than into a reserved gap. The binding figure is the outline's
+       utilization with the estimator (about 64%), measured on the final
+       revision's placement. No blockage is kept in the base.
+     - the final revision's utilization from the floorplan check, and its
+       timing at sign-off
+   * - DR-14
+     - moderate
+     - The clock tree as built quoted the three-engine tree (23,707 sinks,
+       63 SRAM clock pins), so its insertion, lead and port-register
+       figures were not measured on the two-engine layout.
+     - The section gives the two-engine tree as built (16,431 sinks, 42
+       SRAM clock pins) with its commit.
+     - run two_engines
+   * - DR-15
+     - moderate
+     - The placeable area could not be recomputed from the plan. The
+       definition subtracted only hard blockages, while the channel mouths
+       are soft, and halos rounded to whole rows were not stated, which put
+       the base between 55% and 57%.
+     - The definition names what the utilization script subtracts: the
+       rows cut around each macro and its 2 um halo (to whole rows), and
+       the channel-mouth blockages, which the placer keeps free. The core is
+       resized to measure 59% by that script.
+     - ``make check-floorplan`` (utilization line), run two_engines
+   * - DR-16
+     - moderate
+     - "20 um apart and never closer" allowed a chip grid 30 um apart, and
+       left the strap ends free. An end fed from one side over 30 um drops
+       15.4 mV on M9 alone, against the 15.75 mV limit.
+     - The chip must feed every M9 strap at most 20 um apart and at most
+       10 um from each end, as the analysis does. The integration notes
+       state it.
+     - the ir check of sign-off with the feed points of
+       ``signoff/feed_points.toml``
+   * - DR-17
+     - minor
+     - Macro x origins fell off the site grid (10 um from the core edge),
+       and the band plan's rounded gaps added up to more than the core.
+     - Each macro's x origin after a space is snapped to the site grid.
+       Macros that abut stay flush, because a gap of a few nanometres
+       between them broke the metal spacing rule in a trial route (14
+       markers). The band plan gives the fill shares, and the floorplan
+       stage prints their widths.
+     - ``make check-floorplan`` (macros line), router marker count of the
+       flow gate
+   * - DR-18
+     - minor
+     - The strap shares of the signal tracks were understated (12%, 13% and
+       6% for M7, M6 and M5), because the spacing of a wide strap was not
+       counted, and the clock trunk was drawn through the middle of the core,
+       where engine 0's coefficient RAM stands.
+     - The shares are 13%, 17% and 9%, and 62% of M5 over the SRAMs. The
+       clock section describes the tree that the tree builder grows, with no
+       buffer over a macro.
+     - the router's congestion report, ``make check-clocks``

@@ -135,9 +135,10 @@ routed revision gives the figure.
 
 The top of the slice grid is vertical M9 straps, 1.6 um wide at a pitch of
 21.6 um per net. The chip must connect its next power layer to every one of
-these straps at points no more than 20 um apart along the strap. The slice's
-IR analysis feeds its grid at exactly that spacing and no closer, so a denser
-chip grid only adds margin. The slice's limit of 2.5% static drop per rail
+these straps at points no more than 20 um apart along the strap, with the
+first and last no more than 10 um from the strap's ends. The slice's IR
+analysis feeds its grid at exactly that spacing and no closer, starting 10 um
+from the south end, so a denser chip grid only adds margin. The slice's limit of 2.5% static drop per rail
 counts from these points down. The chip's own drop to them adds to it and
 belongs to the chip's budget.
 

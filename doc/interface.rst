@@ -70,7 +70,8 @@ Ports
      - 24
      - ``clk``
      - east
-     - sideband, zero in this revision
+     - sideband, zero in the base revision, the timing error and level of
+       each block in the final revision (see Sideband)
    * - ``reg_clk``
      - in
      - 1
@@ -179,6 +180,65 @@ of 320 cycles. The latency from the last beat of an input block to the first
 output beat of its block is at most 6 frames (1920 cycles); a block that
 completed just after a frame boundary adds one frame to this and to the blocks
 behind it until the engines go idle.
+
+Sideband
+--------
+
+``out_side`` carries the timing-error estimate of each output block on the
+block's first two beats. Beat 0, the beat with ``out_start``, carries the
+timing error ``e`` and beat 1 the level ``l``. Both are signed 24-bit values
+computed by the engine from the block's own spectrum, as the design plan
+specifies in section "Timing-error estimator". Every other beat of the block
+and every cycle without a beat carry zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``out_valid``
+     - ``out_start``
+     - ``out_side``
+   * - beat 0 of a block
+     - 1
+     - 1
+     - ``e``, two's complement
+   * - beat 1 of a block
+     - 1
+     - 0
+     - ``l``, two's complement
+   * - beats 2 to 95 of a block
+     - 1
+     - 0
+     - zero
+   * - no beat
+     - 0
+     - 0
+     - zero
+
+A value is valid on its beat and belongs to the block that the beat starts or
+continues. Beats of one block need not be consecutive, so ``l`` is sent on the
+block's second beat whenever that beat comes.
+
+``e`` is the imaginary part and ``l`` the real part of the block's rotated
+correlation sum. A signal that arrives ``t`` symbols late against the sample
+grid gives ``e`` about ``l tan 2 pi t``, positive for a late signal and zero
+on the symbol-aligned grid, with its extremes at ±0.25 symbol. A timing loop
+takes ``e`` from every block, one value per 192 output samples. ``l`` scales
+with the power in the roll-off band, so it can normalize the loop gain and
+shows whether the estimate carries signal. At 32 LSB rms per input component
+and the 50 km coefficients with gain 1.5, ``l`` is about 2,100 and ``e``
+changes by about 12,400 per symbol near zero.
+
+Special cases:
+
+* Empty frames send no block and therefore no value.
+* A core reset drops the values of blocks in flight with the blocks.
+  ``out_side`` is zero while the reset is asserted and stays zero until beat
+  0 of the first block after it.
+* A register reset has no effect on ``out_side``.
+* A coefficient write while a block is in flight reaches the estimate in the
+  same way as the block's samples, since both come from the same products.
+* The base revision drives zero on ``out_side`` at all times, on every beat.
 
 Register port
 -------------

@@ -476,10 +476,12 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area (taps, fill and decap aside) over the
-placeable area, which is the core less the macros, their halos and the hard
-placement blockages. It is measured after scan insertion and before timing
-repair, by the project's own utilization script, next to the sign-off
-command's figure, which counts the macros.
+placeable area. The placeable area is the area of the placement rows after
+they are cut around each macro and its 2 um halo (to whole rows of 0.27 um),
+less the channel-mouth blockages, which are soft for the placer but are kept
+free of cells. It is measured after scan insertion and before timing repair,
+by the project's own utilization script, next to the sign-off command's
+figure, which counts the macros.
 
 .. list-table:: Macro area per engine
    :header-rows: 1
@@ -517,8 +519,8 @@ The first estimate (11,500 um² of cells for three engines) gave a core of
 about 228 x 152 um. The outline is now set from the two-engine netlist of
 commit a63a02e (79,247 synthesized cells) for 59% by the definition above.
 The floorplan stage prints the expected figure from the netlist and the
-scan twins, and the core was sized until it read 58.9%. The placed design
-then measures 58.4%.
+scan twins, and the core was sized until it read 59.7%. The placed design
+then measures 59.1% (run route-15).
 
 .. list-table:: Outline from the two-engine netlist
    :header-rows: 1
@@ -526,21 +528,21 @@ then measures 58.4%.
    * - item
      - value
    * - standard cells after the scan swap
-     - 12,639 um²
+     - 12,626 um²
    * - macros, 24 of them
      - 6,868 um²
    * - placeable area, rows less macros, halos and channel-mouth blockages
-     - 21,632 um²
+     - 21,373 um²
    * - utilization, plan's definition
-     - 58.4%
+     - 59.1%
    * - sites and rows
-     - 4,090 sites of 0.054 um, 546 rows of 0.27 um, 273 rows per band
+     - 4,070 sites of 0.054 um, 544 rows of 0.27 um, 272 rows per band
    * - core
-     - 220.86 x 147.42 um (32,559 um², 1.50:1)
+     - 219.78 x 146.88 um (32,281 um², 1.50:1)
    * - die, 1.08 um margin on each side
-     - 223.02 x 149.58 um
-   * - the drop, 8% more cells in the same outline
-     - 63.1% (12,639 x 1.08 over 21,632 um²)
+     - 221.94 x 149.04 um
+   * - the final revision in the same outline (run final-2)
+     - 64.2% (13,720 um² over 21,373 um²)
 
 Arrangement
 ~~~~~~~~~~~
@@ -548,12 +550,12 @@ Arrangement
 * Data flows west to east. The input unit is a strip along the west edge and
   the output unit a strip along the east edge. The register port sits at the
   east end of the south edge.
-* Two horizontal engine bands of 73.71 um, engine 0 at the south.
+* Two horizontal engine bands of 73.44 um, engine 0 at the south.
 * Macro columns by stage, west to east: input buffers, radix-5 feedback with
   the FFT delay line, coefficients with reorder, IFFT delay lines, output
   FIFO. In each column an engine's macros lie in its own band.
 * Macros hang from the top of their band. The tallest (42 um) leave a
-  channel of 31.7 um along the band's south side, where the transform logic
+  channel of 31.4 um along the band's south side, where the transform logic
   and the east-west wiring of the engine run under the macros.
 * Macros keep their M4 pin edge facing the logic that uses them, unrotated
   or mirrored about the y axis only. Two macros of a stage stand back to back
@@ -586,7 +588,7 @@ Arrangement
      - FFT delay 32
      - ``fakeregfile_32x46``
      - MY
-   * - 18.5
+   * - 17.8
      - coefficients
      - ``fakeram_256x64``
      - R0
@@ -598,7 +600,7 @@ Arrangement
      - IFFT delays 128, 64, 32
      - ``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``
      - R0, MY, R0
-   * - 12.3
+   * - 11.9
      - output FIFO
      - ``fakeregfile_128x64``
      - R0
@@ -607,16 +609,19 @@ Arrangement
      -
      -
 
-The macros take 104.12 um of the 220.86 um width. The fixed spaces take 86
+The macros take 104.12 um of the 219.78 um width. The fixed spaces take 86
 um, and the rest is shared out in the ratio 3 to 2 to the gaps before the
 coefficient RAM and the output FIFO, which hold the multiply and the IFFT's
 last stages.
 
-The 18.5 um gap west of each coefficient RAM, where the multiply sits, is
+The 17.8 um gap west of each coefficient RAM, where the multiply sits, is
 the widest between the columns, with the band's south channel below it. The
-timing-error estimator of the final revision takes its input from the
-multiply, so its cells (about 8% more logic) are placed there. The final
-revision is placed anew in this outline, with the macros, pins and grid kept.
+timing-error estimator of the final revision reads the reorder output at the
+IFFT input, so its cells (about 8% more logic) are placed by the reorder
+column and in the south channel beside the multiply. No area is reserved for
+it in the base. The final revision is placed anew in this outline, with the
+macros, pins and grid kept, and its utilization over the whole outline is
+the figure that must hold (about 64%).
 
 Pins
 ~~~~
@@ -666,7 +671,7 @@ rests on it are estimates.
 
    * - item
      - value
-   * - core power, 4 W/mm² over 220.86 x 147.42 um
+   * - core power, 4 W/mm² over 219.78 x 146.88 um
      - about 130 mW
    * - current per rail at 0.63 V (at 0.7 V)
      - 207 mA (186 mA)
@@ -677,7 +682,10 @@ rests on it are estimates.
 
 The chip grid is modeled as feed points on our M9 straps where the chip's
 next power layer crosses them, 20 um apart along each strap and never
-closer. The integration notes make this spacing a requirement on the chip.
+closer, the first 10 um from the strap's south end. The integration notes
+make this a requirement on the chip: points at most 20 um apart and at most
+10 um from each strap end, so that no stretch of strap is fed from one side
+over more than 10 um.
 The 2.5% covers the drop from those points down to the cell rails.
 
 .. list-table:: Grid layers
@@ -731,8 +739,11 @@ The 2.5% covers the drop from those points down to the cell rails.
   which form the macro grid. A first grid with 2.16 um there read 2.0% at the
   32x46 macros in the placed analysis, the denser one 1.25%.
 * M6 and M8 both run horizontal, so a grid of M5, M6, M8 and M9 alone never
-  connects M6 to M8. The M7 straps make that connection. They take about 12%
-  of the M7 tracks, the M6 straps 13% of M6 and the M5 straps 6% of M5.
+  connects M6 to M8. The M7 straps make that connection. Counting the
+  spacing that a wide strap needs on both sides, they block 11 M7 tracks
+  each, 13% of M7. The M6 straps block 17% of M6 and the M5 straps 9% of M5
+  (62% of M5 over the SRAMs, where M6 is the only horizontal signal layer
+  left above the macros).
 * M8 and M9 are supply straps only, 1.0 um apart. Their resistance is set
   from the extraction rules, since the kit's layer RC table stops at M7. The
   M9 straps are the block's supply pins.
@@ -766,10 +777,10 @@ adds 2 mW per macro.
 Clock tree
 ----------
 
-* ``clk`` enters at the middle of the south edge. Its trunk runs north to
-  the centre of the core and branches to the two engine bands, the west
-  strip and the east strip. The middle of the south edge is about equally far
-  from the west and east port registers.
+* ``clk`` enters at the middle of the south edge, which is about equally
+  far from the west and east port registers. The tree builder grows a
+  balanced tree over the whole core from there, and its buffers are placed
+  in the rows between and below the macros, never over them.
 * The engine gates sit at the root of each band's branch, and the IFFT and
   SRAM gates below them, close to the logic and macros they drive.
 * The SRAM clock pins are tapped about 50 ps ahead of the flops that drive
@@ -860,30 +871,37 @@ Sizing
   must stay below about 100,000 synthesized cells.
 
 Three engines came out well above the estimate (runs synth-1, synth-2 and
-route-8). The two-engine column is scaled from those counts and will be
-replaced by the counts of the two-engine netlist.
+route-8). Two engines were scaled from those counts at first and then
+measured (runs synth-3, synth-4 and route-15 in runs/two_engines.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - count
      - three engines, measured
-     - two engines, scaled estimate
+     - two engines, scaled
+     - two engines, measured
    * - synthesized cells, first synthesis
-     - 129,283
+     - 129,283 (synth-1)
      -
-   * - synthesized cells, with exact constant twiddles at the W8 and W16 stages
-     - 117,058 (24,210 registers)
+     - 79,086 (synth-3)
+   * - synthesized cells of the frozen RTL
+     - 117,058, 24,210 registers (synth-2)
      - about 79,000
-   * - placed cells after the tree, hold repair and routing
-     - 130,064
+     - 79,247, 16,511 registers (synth-4)
+   * - placed instances after the tree, hold repair and routing, fill and
+       taps aside
+     - 130,064 (route-8)
      - about 88,000
+     - 86,977 (route-15)
 
 The rule sets ``NUM_ENGINES`` to 2. Three engines are 59% over the planned
 82,000 placed instances, and their 117,058 synthesized cells are already
 above the 110,000 of one sign-off run before the drop adds its 8%. Two
-engines come nearer, at about 88,000 placed instances, and their about
-79,000 synthesized cells stay below 100,000, so the drop fits one run.
+engines come to 86,977 placed instances, 6% above the plan, which needs no
+correction of the planned size, and their 79,247 synthesized cells stay below
+100,000. The final revision synthesizes to 85,749 cells and places 94,440
+instances (run final-2), so it fits one run too.
 
 We therefore withdraw the fallback of hardening ``cde_engine`` as its own
 partition. Every unit and all 12 SRAMs of each engine stay at full size, and
@@ -893,23 +911,272 @@ nothing is cut or padded. The throughput goals become 1500 new samples in and
 Final drop
 ----------
 
-The final RTL drop adds a frequency-domain timing-error estimator to each
-engine. It correlates roll-off bins one symbol rate apart, after the
-coefficient multiply, and accumulates the products over the block. The
-result is sent on ``out_side`` with the block's output.
+The final RTL drop adds the timing-error estimator below to each engine, with
+about 8% more logic and no macros or pins. The base revision ties
+``out_side`` to zero. The final revision is built as an ECO on the frozen
+base: its RTL is a patch in ``eco/`` that make applies to a copy, and its
+layout runs in the base's outline, with the base's pins, macro placement and
+power grid, as described in section "Final revision flow". Both revisions are
+signed off, and the DEFs of the two are compared to show that the outline and
+pins are identical.
 
-* The roll-off band runs from 0.8 to 1.2 times half the symbol rate, 28.8 to
-  43.2 GHz, which is bins 86 to 127 and their mirror images. One symbol rate
-  is 72 GHz / 337.5 MHz = 213.33 bins.
-* We pair bins exactly 213 apart, which keeps both bins of every pair in
-  band (bin ``k`` with FFT index ``k + 107``). The third of a bin that is
-  missing, taken at the block's time centre (sample 160 of 320), gives every
-  pair the same phase of 2 pi x (1/3) x 160 / 320, about 60 degrees. One
-  constant complex product per engine removes it from the block sum.
-* The estimator adds about 8% more logic and no macros or pins. Its format on
-  ``out_side`` is fixed with the final revision. The base revision ties
-  ``out_side`` to zero.
-* The final revision runs the flow in the base revision's frozen outline,
-  with the same pin and macro placement, and uses the room kept beside each
-  multiply. The DEFs of the two revisions are compared to show that the
-  outline and pins are identical.
+Timing-error estimator
+----------------------
+
+Each engine estimates the timing error of every real block from the block's
+spectrum after the coefficient multiply. It correlates pairs of roll-off bins
+one symbol rate apart, sums the products over the block, turns the sum by a
+constant to remove the phase that the pairing leaves, and queues the result
+until the output unit sends the block. The output unit puts it on
+``out_side`` on the block's first two beats, in the format of the interface
+specification, section "Sideband".
+
+Pairing
+~~~~~~~
+
+One symbol rate is 72 GHz / 337.5 MHz = 213.33 bins, and the roll-off band,
+0.8 to 1.2 times half the symbol rate, is FFT bins 86 to 127 and 193 to 234.
+We pair FFT bin ``k`` with FFT bin ``k + 107``, which is the signed frequency
+``k - 213``, so both bins of a pair lie in the roll-off band on opposite
+sides. We use the 32 pairs ``k = 91`` to ``122``. The five pairs at each end
+of the band carry less than 3% of the product weight (the product of the two
+raised-cosine responses) and add noise but little signal.
+
+The estimator takes the bins from the reorder output, which the IFFT reads in
+the order ``m = 0`` to ``255`` in the frame after the multiply. There FFT bin
+``k`` is IFFT index ``m = k`` and its partner is ``m + 43``, so the first bin
+of every pair arrives exactly 43 IFFT steps ahead of the second.
+
+.. list-table:: Pairs
+   :header-rows: 1
+
+   * - pair
+     - first bin, FFT and IFFT index
+     - second bin, FFT index
+     - second bin, IFFT index
+   * - ``i = 0`` to ``31``
+     - ``91 + i``
+     - ``198 + i``
+     - ``134 + i``
+
+Numerics
+~~~~~~~~
+
+``R`` and ``SAT`` are the operators of the section "Numerics". Every step is
+exact apart from the rounding of the two bins, and every width holds the
+largest value that full-scale bins can give, so nothing saturates after the
+first step.
+
+.. list-table:: Estimator arithmetic
+   :header-rows: 1
+
+   * - step
+     - operation
+     - width (bits)
+     - rounding and saturation
+   * - bins
+     - ``a = SAT_8(R(X[m], 4))`` and ``b = SAT_8(R(X[m + 43], 4))`` on I and
+       Q
+     - 8
+     - half up, only values 2040 to 2047 saturate (to 127)
+   * - pair product
+     - ``p = b conj(a)``, ``p.re = b.re a.re + b.im a.im``, ``p.im = b.im
+       a.re - b.re a.im``
+     - 17
+     - exact
+   * - block sum
+     - ``S``, the sum of ``p`` over the 32 pairs
+     - 22
+     - exact, ``|S.re|, |S.im| <= 2^20``
+   * - rotation
+     - ``E = S (c + js)``, ``E.re = c S.re - s S.im``, ``E.im = s S.re + c
+       S.im``
+     - 32
+     - exact, ``|E.re|, |E.im| <= 1399 x 2^20 < 2^31``
+   * - timing error
+     - ``e = R(E.im, 8)``
+     - 24
+     - half up, ``|e| < 2^23``
+   * - level
+     - ``l = R(E.re, 8)``
+     - 24
+     - half up, ``|l| < 2^23``
+
+Rotation
+~~~~~~~~
+
+The pairs are a third of a bin short of one symbol rate. Taken at the block's
+time centre (sample 160 of 320) this gives every pair the same phase of 2 pi
+x (1/3) x 160 / 320, 60 degrees, which appears as -60 degrees in ``b
+conj(a)``. Left in the sum it would make a loop lock about 0.17 symbol off
+(finding DR-11). We remove it with one constant product per engine, ``c + js
+= q(cos 60°) + j q(sin 60°) = 512 + j887``, quantized as the twiddles are.
+The constant's angle is 60.006 degrees and its gain 1.0002.
+
+The model puts the phase of the unrotated sum at -60.16 degrees at zero
+timing offset (300 blocks of the test signal below), and at -0.16 degrees
+after the rotation.
+
+Behaviour
+~~~~~~~~~
+
+With the signal delayed by ``t`` symbols against the sample grid, the rotated
+sum turns by about ``2 pi t``, so ``e`` follows ``sin 2 pi t`` and ``l``
+follows ``cos 2 pi t``. The error is positive for a late signal, zero on the
+symbol-aligned grid, and has its extremes at ±0.25 symbol. The ratio ``e /
+l`` is about ``tan 2 pi t`` whatever the signal level.
+
+The model's test applies offsets from -0.25 to +0.25 symbol to 16QAM with
+root-raised-cosine shaping at 1.5 samples per symbol and 50 km of fibre, at
+32 LSB rms per input component, through the 50 km coefficients with gain 1.5.
+It checks the sign, a rising mean at every step and a mean within 0.005
+symbol of zero at zero offset.
+
+.. list-table:: Estimator on the test signal, 300 blocks per offset
+   :header-rows: 1
+
+   * - offset (symbol)
+     - mean ``e``
+     - rms spread of ``e``
+     - mean ``l``
+   * - -0.25
+     - -2095
+     - 438
+     - -4
+   * - -0.10
+     - -1232
+     - 351
+     - 1699
+   * - 0
+     - -6
+     - 305
+     - 2099
+   * - +0.10
+     - 1230
+     - 366
+     - 1697
+   * - +0.25
+     - 2098
+     - 447
+     - 6
+
+Around zero the slope is 12,430 per symbol, so the mean at zero offset is
+-0.0005 symbol and one block's spread is 0.025 symbol rms. At a quarter of
+the input level (8 LSB rms) the spread grows to 0.031 symbol, mostly from the
+rounding of the bins to 8 bits.
+
+Hardware
+~~~~~~~~
+
+The estimator (``cde_timing_estimator``) sits in each engine beside the
+multiply and reads the IFFT input.
+
+.. list-table:: Estimator of one engine
+   :header-rows: 1
+
+   * - part
+     - clock
+     - content
+   * - delay line
+     - own gate on the engine clock, open on IFFT steps 91 to 122 and 135 to
+       166 of a real frame
+     - 32 words of ``a`` (16 bits), shifted in on the store steps and moved
+       to the end of the line one pair at a time on the pair steps
+   * - pair product and block sum
+     - IFFT clock
+     - register for ``b``, four 8 x 8 products and their sums in one stage,
+       and the accumulator, one adder per cycle
+   * - rotation
+     - IFFT clock
+     - one constant bit per step, most significant first, ten steps with one
+       32-bit adder per part, so that no multiplier is spent on a product
+       made once a block
+   * - queue
+     - engine clock
+     - two entries of ``e`` and ``l``, rounded on entry
+
+On IFFT step ``s`` the reorder output carries word ``m = s``. The pairs meet
+on steps 135 to 166, the sum is complete on step 168 and the rotation on step
+179. The rotated sum stays in place until the next real frame's rotation
+begins.
+
+A block's value enters the queue when the block's first IFFT output step is
+taken, 282 steps after its first input step, and leaves it when the output
+unit issues the block's first FIFO read. A block holds an output FIFO half
+over that whole time, so the queue needs two entries, as the FIFO has two
+halves. The output unit keeps the value of the block it is reading and sends
+it on beats 0 and 1. The next block's first read waits for the previous
+block's words to drain from the output buffer, long after its beat 1.
+
+An empty frame carries tag 0 through the IFFT. It opens no delay-line window,
+starts no sum and queues nothing. A core reset clears the queue with the
+blocks in flight.
+
+Clocks and idle rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimator adds nothing to the enables of the engine gate or the IFFT gate.
+Its data path runs on the IFFT clock and its queue on the engine clock. The
+delay-line gate hangs from the engine clock beside the IFFT gate rather than
+below it, which keeps the gates two deep. A first synthesis with it below the
+IFFT gate moved the required time of the engine gate's enable 59 ps earlier,
+and the path from the core reset then missed by 20 ps. The window lies inside
+the IFFT's 256 steps, so the gate opens on advance cycles only. Like every
+gate it is forced on during reset and has its test enable on ``scan_en``.
+
+A value leaves the queue before its block retires, so the queue is empty
+whenever the in-flight count is zero and the engine clock may stop.
+
+Size
+~~~~
+
+.. list-table:: Synthesis, slow corner, 1.5 GHz
+   :header-rows: 1
+
+   * - item
+     - cells
+     - registers
+     - area (um²)
+   * - estimator, one engine
+     - 3,229
+     - 802
+     - 458
+   * - slice, base revision
+     - 79,247
+     - 16,511
+     - 18,110
+   * - slice with the estimator
+     - 85,749
+     - 18,189
+     - 19,058
+
+The slice grows by 8.2% in cells and by 948 um², or 8.3% of the standard-cell
+area without the macros (11,451 um²). The delay line takes 512 of each
+engine's 802 registers. Placed in the base's outline, the final revision
+measures 64.2% by the plan's definition (run final-2).
+
+Final revision flow
+-------------------
+
+The base revision's RTL, bench and scripts stay as they are at RTL freeze,
+so ``make`` still rebuilds the base database. The final revision is an ECO
+on it:
+
+* ``make final`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+  ``design.json`` into ``build/cde_slice_final/source``, applies
+  ``eco/estimator.patch`` (the estimator module, the engine, the output unit,
+  the top and the file list) and ``eco/bench.patch`` (the bench's checks of
+  ``out_side`` and the unit benches), and points the copy's design file at
+  its own sources.
+* The copy is synthesized with the base's script and settings.
+* The floorplan stage reads the base revision's floorplan, written without
+  its netlist: the outline, the cut rows, the tracks, every pin, the 24
+  macros and the channel-mouth blockages. Taps are placed again with the
+  base's settings.
+* The base's own stage scripts then run unchanged on the new netlist: scan
+  swap, power grid, placement with scan stitching, clock tree, routing, fill
+  and GDS. The grid script on the same floorplan gives the same grid.
+* The final revision has its own sign-off configuration with the same locked
+  limits. Its ``[frozen]`` table compares the final DEF with the base's for
+  the outline, the pins and the pin order. ``checks/same_grid.py`` compares
+  the macro placement and the supply wiring of the two DEFs.

@@ -109,3 +109,93 @@ are not measured before the clock tree and routing.
      -
      -
      - function_checks
+   * - synth-3
+     - abe677b
+     - synthesis, two engines
+     - -8 (estimate)
+     -
+     -
+     -
+     -
+     - 18,096 (79,086 cells)
+     - two_engines
+   * - synth-4
+     - a63a02e
+     - synthesis
+     - -3 (estimate)
+     -
+     -
+     -
+     -
+     - 18,110 (79,247 cells)
+     - two_engines
+   * - route-10
+     - 3561208
+     - fill, GDS
+     - +15.6
+     - 0.0
+     - +6.5 (FF)
+     - 0
+     - 0
+     -
+     - two_engines
+   * - route-11
+     - 2dc579d
+     - fill, GDS
+     - +10.3
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - 0
+     -
+     - two_engines
+   * - route-12
+     - working tree after b21674d
+     - detailed route
+     - +10.4
+     - 0.0
+     - +7.3 (FF)
+     - 0
+     - 14
+     -
+     - two_engines (FAIL: spacing at abutting macros)
+   * - route-13
+     - working tree after b21674d
+     - fill, GDS
+     - +4.3
+     - 0.0
+     - +3.5 (FF)
+     - 0
+     - 0
+     -
+     - two_engines
+   * - final-1
+     - working tree after b21674d
+     - final revision, fill, GDS
+     - +13.9
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     -
+     - two_engines (utilization 65.2%, over 65%)
+   * - route-15
+     - 56b64be
+     - fill, GDS
+     - +13.1
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 19,959
+     - two_engines
+   * - final-2
+     - 963a659
+     - final revision, fill, GDS
+     - +12.6
+     - 0.0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 21,051
+     - two_engines
