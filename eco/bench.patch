@@ -10,11 +10,11 @@
    logic [63:0] coef_main [0:COEFFICIENTS-1];
    logic [63:0] coef_alt [0:COEFFICIENTS-1];
    logic [63:0] coef_stress [0:COEFFICIENTS-1];
-@@ -151,6 +154,17 @@
+@@ -151,6 +154,31 @@
      return coef_main[index];
    endfunction
  
-+  // out_side of the first two beats of a block, timing error then level, and zero on the others.
++  // expected out_side of a beat
 +  function automatic logic [23:0] expected_side(input int set, input int block, input int beat);
 +    if (beat > 1)
 +      return 24'h000000;
@@ -25,10 +25,24 @@
 +    return blocks_side[block*2+beat];
 +  endfunction
 +
++  // A set whose words are all zero was not read, and would pass a slice that drives no sideband.
++  function automatic bit side_loaded(input int set, input int blocks);
++    bit nonzero;
++    nonzero = 1'b0;
++    for (int block = 0; block < blocks; block++)
++      for (int beat = 0; beat < 2; beat++) begin
++        if ($isunknown(expected_side(set, block, beat)))
++          return 1'b0;
++        if (expected_side(set, block, beat) != 24'h000000)
++          nonzero = 1'b1;
++      end
++    return nonzero;
++  endfunction
++
    function automatic logic [19:0] expected_sample(input int set, input int block, input int index);
      if (set == SET_ALT)
        return blocks_out_alt[block*OUTPUT_LENGTH+index];
-@@ -221,9 +235,6 @@
+@@ -221,9 +249,6 @@
          overdue_reported = 1'b0;
        end
  
@@ -38,7 +52,7 @@
        if (out_valid === 1'b1) begin
          if (out_start === 1'b1) begin
            if (block_open)
-@@ -258,8 +269,13 @@
+@@ -258,8 +283,13 @@
              if (out_data !== {expected_high, expected_low})
                fail($sformatf("block %0d beat %0d: out_data %010h, expected %010h", open_block, beat_index,
                               out_data, {expected_high, expected_low}));
@@ -54,7 +68,7 @@
            end
            beat_index++;
            if (beat_index == OUTPUT_BEATS) begin
-@@ -274,6 +290,8 @@
+@@ -274,6 +304,8 @@
            fail("out_start without out_valid");
          if (out_data !== 40'h0)
            fail($sformatf("out_data %010h between beats", out_data));
@@ -63,7 +77,17 @@
        end
  
        if (!block_open && !overdue_reported && expected_block.size() != 0
-@@ -1416,6 +1434,9 @@
+@@ -282,6 +314,9 @@
+                        latency_limit));
+         overdue_reported = 1'b1;
+       end
++    end else if (cycle >= RESET_ACT_CYCLES && out_side !== 24'h000000) begin
++      // the first core reset has acted, but the checks above start only later in it
++      fail($sformatf("out_side %06h under the first core reset", out_side));
+     end
+   end
+ 
+@@ -1416,9 +1451,14 @@
      $readmemh("tests/cases/blocks_out_alt.hex", blocks_out_alt);
      $readmemh("tests/cases/blocks_stress_in.hex", stress_in);
      $readmemh("tests/cases/blocks_stress_out.hex", stress_out);
@@ -73,6 +97,11 @@
      $readmemh("tests/cases/coef.hex", coef_main);
      $readmemh("tests/cases/coef_alt.hex", coef_alt);
      $readmemh("tests/cases/coef_stress.hex", coef_stress);
++    if (!side_loaded(SET_MAIN, BLOCKS) || !side_loaded(SET_ALT, BLOCKS) || !side_loaded(SET_STRESS, STRESS_BLOCKS))
++      fail("expected out_side words missing from tests/cases");
+     for (int index = 0; index < COEFFICIENTS; index++)
+       coef_model[index] = '0;
+     for (int index = 0; index < RESULT_SLOTS; index++) begin
 --- a/tests/unit/engine_tb.sv
 +++ b/tests/unit/engine_tb.sv
 @@ -32,6 +32,9 @@
