@@ -96,19 +96,22 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
 
 # HAND-OFF
 # Each corner's timing model is written in a session that holds that corner alone, and each mode is reported in a
-# session of its own. The drop report is taken on the routed grid.
+# session of its own. The drop report is the sign-off command's, on the workload's activity, so the hand-off
+# follows make signoff.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+SIGNOFF_DROP := build/signoff/$(notdir $(BUILD_DIR))/ir
 .PHONY: handoff handoff-views
 handoff: handoff-views final-handoff-views
 
 handoff-views: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl \
-    flow/pin_order.py flow/ir.tcl flow/settings.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+    flow/pin_order.py flow/settings.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	for corner in slow fast; do for mode in func shift; do \
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(call run_layout,handoff_$${corner}_$$mode,flow/handoff.tcl) || exit 1; \
 	done; done
-	IR_STAGE=8_final $(call run_layout,handoff_ir,flow/ir.tcl)
-	sed -n '/report_power\|IR drop\|Worstcase\|Average\|Supply voltage/,$$p' $(LOG_DIR)/handoff_ir.log > $(HANDOFF_DIR)/$(DESIGN)_ir.rpt
+	@test -f $(SIGNOFF_DROP)/VDD.log -a -f $(SIGNOFF_DROP)/VSS.log || { echo "no drop report in $(SIGNOFF_DROP)"; exit 1; }
+	sed -n '/IR report/,/^#*$$/p' $(SIGNOFF_DROP)/VDD.log $(SIGNOFF_DROP)/VSS.log > $(HANDOFF_DIR)/$(DESIGN)_ir.rpt
+	@grep -q 'Percentage drop' $(HANDOFF_DIR)/$(DESIGN)_ir.rpt || { echo "no drop figure in $(SIGNOFF_DROP)"; exit 1; }
 	cp $(BUILD_DIR)/8_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(BUILD_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/

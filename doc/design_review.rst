@@ -25,7 +25,8 @@ run record that covers it.
        count of zero with no block complete. Empty frames are tagged. The
        input buffer write, block-complete logic and gate control stay on the
        free-running clock.
-     - ``test=drain``
+     - ``test=drain``, and the fault ``stop_with_blocks_in_flight`` in
+       the sign-off configurations
    * - DR-2
      - serious
      - After reset the engines are stopped. A coefficient write then waits
@@ -127,8 +128,16 @@ In-flight count
 ---------------
 
 A second reading of the plan found one more case in the rule for stopping an
-engine's clocks. The RTL had the fix from its first version, and a fault patch
-that moves the count back to the FIFO write shows that the bench catches it.
+engine's clocks. The RTL had the fix from its first version. With three
+engines a fault patch that moves the count back to the FIFO write failed the
+bench. With two engines the same patch passes all twelve runs (whole sign-off
+run signoff-3, on the RTL and bench of commit 5be98e1). The engine then keeps its clock to the end
+of the frame in which its last FIFO word is written, and engine 1's 96 beats
+are read before that frame ends, so the early count loses nothing. The fix
+stays in the RTL, and the sign-off configuration now carries a fault that the
+two-engine bench can see: ``stop_with_blocks_in_flight`` lets an engine stop
+once no block is complete, whatever blocks are still in flight (the DR-1
+case). It fails all twelve runs, ``test=drain`` among them.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +154,8 @@ that moves the count back to the FIFO write shows that the bench catches it.
      - serious
      - The count falls only when the output unit has read the block's last
        FIFO word and that word has left the read register.
-     - ``test=drain`` (one group alone, with no further input),
-       and the fault ``retire_at_fifo_write`` in the sign-off configuration
+     - ``test=drain`` (one group alone, with no further input). With two
+       engines the early count is harmless, as above.
 
 Two-engine floorplan
 --------------------

@@ -57,7 +57,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # FAULTS
 [[fault]]
-patch = "tests/faults/retire_at_fifo_write.patch"
+patch = "tests/faults/stop_with_blocks_in_flight.patch"
 fails = "bench"
 
 # STRUCTURE

@@ -65,7 +65,7 @@ reason = "the final revision must keep the base revision's outline and pin place
 
 # FAULTS
 [[fault]]
-patch = "tests/faults/final_retire_at_fifo_write.patch"
+patch = "tests/faults/final_stop_with_blocks_in_flight.patch"
 fails = "bench"
 
 # CROSSINGS
