@@ -119,3 +119,41 @@ FFT stage 1 and the tag load of IFFT stage 6 are new, and the reset of the
 FIFO read enable and the pending flag of IFFT stage 1 were not drawn. With
 five survivors over all modules the mutant check fails, and it stays failed
 until a proof replaces at least one of them.
+
+Attempts to replace a survivor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three attempts were made after function-2, and none replaced a survivor:
+
+* Directed cases. For each survivor a port-level case was worked through.
+  A copy of the bench that watched both engines' clock enables found them
+  equal in every cycle of the twelve runs, and a directed drain with
+  coefficient writes acknowledged on the same cycles with and without the
+  access-count mutant. The radix-5 clamp is out of reach of 8-bit inputs.
+* A larger ``patience`` in a trial configuration. The check's own proof of
+  each mutant still ran under a 20 s CPU limit (its command line in the
+  proof log), so the survivors stayed undecided. The trial was stopped and
+  its configuration not kept.
+* Equivalence of a mutated design with the RTL (``tools/mutant_equiv.sh``
+  with the patches in tests/mutants/). Both proofs end NOT-EQUIVALENT at a
+  macro input, because the equivalence tool compares SRAMs at their pins:
+
+  .. code-block:: text
+
+     engine0_coef_clock_enable: NOT-EQUIVALENT (exit 1), difference at
+       g_engine[0].u_engine.u_multiply.u_coefficients.u_macro.wd_in[63]
+     engine1_read_after_write: NOT-EQUIVALENT (exit 1), difference at
+       g_engine[1].u_engine.u_reorder.g_bank[0].u_bank.u_macro.wd_in[10]
+     parameters only, no mutation: EQUIVALENT (exit 0)
+
+  The first is the coefficient write-data register, which keeps loading
+  while the stopped engine's RAM is not clocked. The second is the reorder
+  RAM's write-data pin, which follows the product whether or not the word is
+  written. By the schedule, the product that the extra load feeds belongs to
+  the out-of-band slot that the coefficient write took, and the reorder
+  writes only in-band products. The proof ran from an unconstrained start,
+  with no reset, and its witness was not traced to confirm this.
+
+The same five survivors came out of the final revision's function run
+(final-function, 25 of 30). The mutant check stands in signoff/pending for
+both revisions with these reasons.
