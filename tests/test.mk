@@ -76,17 +76,18 @@ check-clocks: $(BUILD_DIR)/8_final.odb checks/clock_report.tcl
 	@grep -E "^clock |^FAIL|^CLOCK REPORT" $(LOG_DIR)/clock_report.log
 
 # FINAL REVISION
-# The same checks on the final revision, which also keeps the base's macro placement and power grid.
+# The final revision's flow and bench, its early sign-off, the gate, the comparison of its macros and grid with
+# the base's, the estimator's unit bench and equivalence of its last netlist. Its coverage, mutants and the rest
+# of the own checks run in make signoff.
 test-final: final
 	$(FINAL_MAKE) check-floorplan
-	signoff run signoff/$(FINAL_DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out build/signoff/final_function
+	signoff run signoff/$(FINAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/final_function
 	signoff run signoff/$(FINAL_DESIGN).toml --early $(FINAL_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/final_early
 	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log
 	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
 	sh $(FINAL_SOURCE)/tests/unit/run_estimator.sh
-	$(FINAL_MAKE) test-checks
+	$(FINAL_MAKE) equiv-final
 
 # SIGN-OFF
 # The whole sign-off of both revisions: the layouts to GDS from committed files, the sign-off command in full on each,
