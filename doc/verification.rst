@@ -254,3 +254,24 @@ Not checked
   read reliably through the crossing.
 * The exact bins at which a coefficient change takes effect in a block in
   flight.
+
+Final revision
+--------------
+
+The final revision's bench is the same bench with the patch eco/bench.patch,
+written from the sideband specification in the interface specification. In
+place of ``out_side`` zero in every cycle, it checks:
+
+* ``out_side`` on beat 0 of every block against the model's timing error
+  ``e`` and on beat 1 against its level ``l`` (tests/cases/blocks_side*.hex,
+  written by model/gen_cases.py), and zero on beats 2 to 95,
+* ``out_side`` zero in every cycle without a beat, from the cycle in which
+  the first core reset acts, and never unknown,
+* that the expected sideband words were loaded, since a missing file would
+  read as zeros.
+
+Blocks in flight during a coefficient change have no expected words, so
+only their zero beats are checked. All twelve runs pass on the final RTL,
+and a copy of the bench that expects ``l`` on beat 0 fails all twelve. The
+estimator module also has a unit bench against the model
+(tests/unit/estimator_tb.sv in the patch).
