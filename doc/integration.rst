@@ -87,11 +87,14 @@ order, with ``out_start`` on its first beat. The slice emits 1.2 samples per
 cycle at full input rate, measured over whole frames of 320 cycles, and the
 MIMO equalizer must accept every beat, since the bus has no back-pressure.
 
-``out_side`` is tied to zero in the base revision. After the final drop it
-carries the timing-error estimate of each block, in a format that is
-specified with that revision. Its pins are in place from the base revision
-on, so the neighbour can wire them from the start and ignore them until the
-final revision.
+``out_side`` is tied to zero in the base revision. In the final revision it
+carries each block's timing error ``e`` (signed, 24 bits) on beat 0, the
+beat with ``out_start``, and the level ``l`` on beat 1, and zero on every
+other beat and between beats. ``e`` is positive for a late signal and about
+``l tan 2 pi t`` for an offset of ``t`` symbols. The interface
+specification, section "Sideband", gives the format with its special cases.
+The pins are in place from the base revision on, so the neighbour can wire
+them from the start and ignore them in the base revision.
 
 Register port
 -------------
@@ -138,8 +141,8 @@ The top of the slice grid is vertical M9 straps, 1.6 um wide at a pitch of
 these straps at points no more than 20 um apart along the strap, with the
 first and last no more than 10 um from the strap's ends. The slice's IR
 analysis feeds its grid at exactly that spacing and no closer, starting 10 um
-from the south end, so a denser chip grid only adds margin. The slice's limit of 2.5% static drop per rail
-counts from these points down. The chip's own drop to them adds to it and
+from the south end, so a denser chip grid only adds margin. The slice's
+limit of 2.5% static drop per rail counts from these points down. The chip's own drop to them adds to it and
 belongs to the chip's budget.
 
 Hand-off
@@ -182,8 +185,20 @@ the Makefile from the same checkout.
    * - pin order
      - every pin with its edge, layer and coordinates
 
-``make handoff`` writes the LEF, the Liberty and SPEF of each corner, the
-netlist, the SDC, the GDS and the pin order into one folder, from the final
-database. The timing and IR reports come from the sign-off run of the same
-checkout. The final revision is delivered with a comparison of its DEF with
-the base revision's, showing that the outline and pins are identical.
+``make handoff`` writes each revision's set into ``build/cde_slice/handoff``
+and ``build/cde_slice_final/handoff``: the routed database, the GDS, the LEF,
+the Liberty and SPEF of each corner, the netlist, the SDC of each mode, the
+setup and hold reports of each mode and corner, the drop report of the
+sign-off run of the same checkout and the pin order. The pin order is also
+committed as doc/cde_slice_pins.csv, and the hand-off fails unless each
+revision's file equals it. The final revision's sign-off compares its DEF
+with the base revision's, showing that the outline, the pins and their order
+are identical.
+
+What differs between the revisions:
+
+* the final revision drives ``out_side`` as above, and has about 8% more
+  cells (85,749 synthesized against 79,247),
+* its placement, clock tree and routing are its own, so its timing models,
+  parasitics and reports differ,
+* the outline, pins, macro placement and power grid are the base's.
