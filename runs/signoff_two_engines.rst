@@ -67,3 +67,44 @@ The drop on VSS comes within 0.23% of the limit at the north-east corner
 analysis (``make ir``) takes the default switching activity and reads about
 380 mW and 5.6% there, so the sign-off figure on the workload's activity is
 the one quoted.
+
+Final revision
+--------------
+
+signoff-4 is the whole sign-off of the final revision, ``signoff run
+signoff/cde_slice_final.toml -j 6`` without ``--record``, on the layout of
+final-2 with the bench patch of commit ed9ae04. It took 34 minutes, and 29
+checks passed, the ``[frozen]`` comparison with the base among them:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 344 s
+         outline: 0 changes; pins: 0 changes; pin_order: 0 changes
+   PASS  slack        36 of 36 items passed, 693 s
+   PASS  faults       1 of 1 items passed, 156 s
+   OPEN  mutants      1 of 2 items passed, 2056 s
+   SIGNOFF FAIL cde_slice_final (not signed off): 29 passed; failed: record; open: mutants
+
+.. list-table:: Figures of signoff-4
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, every mode and corner
+     - +8.6 ps (func, SS)
+   * - hold slack
+     - +1.2 ps (shift, FF), +4.0 ps (func, FF)
+   * - port registers of ``clk`` from the mean, func
+     - 18.7 ps (SS), 15.4 ps (TT), 14.0 ps (FF), rule 33.3 ps
+   * - static drop, VDD and VSS
+     - 1.62% and 1.99%
+   * - power on the workload (estimate)
+     - 139.4 mW
+   * - synthesized cells, placed cells, utilisation_pct
+     - 85,725, 94,416, 67.1%
+   * - coverage, mutants
+     - 99.7% and 99.3%, 25 of 30 (bar 26)
+
+``record`` failed because runs/signoff.csv had no rows for the final
+revision yet. The hold slack in shift mode at FF is the thinnest margin of
+both revisions.
