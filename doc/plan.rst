@@ -798,23 +798,30 @@ Clock tree
   its east end and has a local tree there. It drives only the register
   port's ``reg_clk`` side and scan chain 15.
 
-As built (commit 2dc579d), ``clk`` has
-16,431 sinks under 872 buffers, up to eight levels deep, with 210 to 360 ps
-of insertion at SS after routing (mean 302 ps). The tree builder hangs the
-SRAM clock gates from leaves that already arrive ahead of the register
-leaves. The tree stage then moves a gate one level up where its SRAM leads
-by less than 50 ps and the move keeps the lead under 90 ps, which it did for
-24 of the 42 SRAM clock pins. The leads come out at 37 to 95 ps at SS
-(median 65 ps) and 22 to 55 ps at FF. One tree level is about 30 ps, so a
-tighter spread would need a delay cell per gate. The trunks carry a rule of
-double width and spacing. ``reg_clk`` has 122 sinks under 9 buffers and
-about 65 ps of insertion.
+As built (route-15, commit 56b64be), ``clk`` has 16,431 sinks under 531
+tree buffers and the port-register buffers, up to eight levels deep, with 219
+to 348 ps of insertion at SS after routing (mean 303 ps). The tree builder
+hangs the SRAM clock gates from leaves that already arrive ahead of the
+register leaves. The tree stage then moves a gate one level up where its
+SRAM leads by less than 50 ps and the move keeps the lead under 90 ps, which
+it did for 29 of the 42 SRAM clock pins. The leads come out at 21 to 108 ps
+at SS (median 57 ps) and 19 to 57 ps at FF. One tree level is about 30 ps,
+so a tighter spread would need a delay cell per gate. The trunks carry a
+rule of double width and spacing. ``reg_clk`` has 122 sinks and about 71 ps
+of insertion.
 
-The six port-register groups come out 6 to 11 ps from the mean at the tree
-stage. After routing the worst port register of ``clk`` is 7.4 ps from the
-mean at SS and 13.4 ps at FF, against the 33 ps rule. The flow keeps a 10 ps
-setup margin through hold repair so that the hold padding on ``smp_*`` at FF
-does not break setup at SS.
+The registers behind the engine and IFFT gates arrive up to about 130 ps
+after the free-running ones at SS. Hold repair therefore adds about 4,100
+buffers, almost all on scan-in pins where a chain steps from a late flop to
+an early one (2,974 at the tree stage and 1,131 after global routing in
+route-15). Stitching the chains in order of clock arrival would save most
+of them. It is not done in this revision.
+
+The sign-off command puts the port registers of ``clk`` 18.3 ps from the
+mean at SS, 14.9 ps at TT and 12.7 ps at FF in functional mode (signoff-3),
+against the 33.3 ps rule. The flow keeps a 10 ps setup margin through hold
+repair so that the hold padding on ``smp_*`` at FF does not break setup at
+SS.
 
 Timing budgets
 --------------
