@@ -64,9 +64,9 @@ Failures and fixes
 
 The drop on VSS comes within 0.23% of the limit at the north-east corner
 (200.2, 138.2 um), over engine 1's IFFT delay lines. The flow's own drop
-analysis (``make ir``) takes the default switching activity and reads about
-380 mW and 5.6% there, so the sign-off figure on the workload's activity is
-the one quoted.
+analysis takes the default switching activity. It reads 69 mW and 1.2% on
+the placed grid (``make ir``) and 379 mW and 5.6% on the routed grid, so the
+sign-off figure on the workload's activity (136 mW) is the one quoted.
 
 Final revision
 --------------
