@@ -1,12 +1,30 @@
 # TESTS
-# make test runs what CI runs: model, unit benches, the sign-off command's function checks, the flow through
-# detailed routing and GDS, the project's own checks on the layout, and the early sign-off on the placed DEF.
+# make test runs what CI runs, in two lanes side by side. The layout lane builds both revisions through detailed
+# routing and GDS, then runs the floorplan check, the early sign-off on each placed DEF, the gate, the comparison of
+# the two revisions' macros and grid, and the project's own checks. The logic lane runs the model, the unit benches
+# and the sign-off command's function checks of both revisions. THREADS and SIGNOFF_JOBS share the machine between
+# the lanes.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-model test-unit test-function test-flow test-checks test-final flows
+.PHONY: test test-layout test-logic test-model test-unit test-function test-flow test-checks test-final \
+    test-final-layout test-final-function flows
 
-test: test-model test-unit flows test-function test-flow test-checks test-final
-	@echo "6 passed, 0 failed"
+test:
+	$(MAKE) final-source
+	$(MAKE) -j 2 test-layout test-logic
+	@echo "2 passed, 0 failed"
+
+test-layout:
+	$(MAKE) flows
+	$(MAKE) test-flow
+	$(MAKE) test-checks
+	$(MAKE) test-final-layout
+
+test-logic:
+	$(MAKE) test-model
+	$(MAKE) test-unit
+	$(MAKE) test-function
+	$(MAKE) test-final-function
 
 # Both revisions' layouts run side by side once the base floorplan stands.
 flows:
@@ -76,18 +94,22 @@ check-clocks: $(BUILD_DIR)/8_final.odb checks/clock_report.tcl
 	@grep -E "^clock |^FAIL|^CLOCK REPORT" $(LOG_DIR)/clock_report.log
 
 # FINAL REVISION
-# The final revision's flow and bench, its early sign-off, the gate, the comparison of its macros and grid with
-# the base's, the estimator's unit bench and equivalence of its last netlist. Its coverage, mutants and the rest
-# of the own checks run in make signoff.
-test-final: final
+# The final revision's bench, its early sign-off, the gate, the comparison of its macros and grid with the
+# base's, the estimator's unit bench and equivalence of its last netlist. Its coverage, mutants and the rest of the
+# own checks run in make signoff.
+test-final: test-final-layout test-final-function
+
+test-final-layout: final
 	$(FINAL_MAKE) check-floorplan
-	signoff run signoff/$(FINAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/final_function
 	signoff run signoff/$(FINAL_DESIGN).toml --early $(FINAL_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/final_early
 	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log
 	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
-	sh $(FINAL_SOURCE)/tests/unit/run_estimator.sh
 	$(FINAL_MAKE) equiv-final
+
+test-final-function: final-source
+	signoff run signoff/$(FINAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/final_function
+	sh $(FINAL_SOURCE)/tests/unit/run_estimator.sh
 
 # SIGN-OFF
 # The whole sign-off of both revisions: the layouts to GDS from committed files, the sign-off command in full on each,
