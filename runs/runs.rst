@@ -199,3 +199,23 @@ are not measured before the clock tree and routing.
      - 0
      - 21,051
      - two_engines
+   * - signoff-3
+     - 56b64be
+     - whole sign-off, base
+     - +18.3
+     - 0.0
+     - +3.8 (shift, FF)
+     - 0
+     - 0
+     - 20,460
+     - signoff_two_engines (FAIL: faults, record; mutants open)
+   * - signoff-4
+     - 963a659
+     - whole sign-off, final revision
+     - +8.6
+     - 0.0
+     - +1.2 (shift, FF)
+     - 0
+     - 0
+     - 21,645
+     - signoff_two_engines (FAIL: record; mutants open)
