@@ -219,3 +219,23 @@ are not measured before the clock tree and routing.
      - 0
      - 21,645
      - signoff_two_engines (FAIL: record; mutants open)
+   * - signoff-5
+     - a036434
+     - make signoff, base, recorded
+     - +18.3
+     - 0.0
+     - +3.8 (shift, FF)
+     - 0
+     - 0
+     - 20,460
+     - signoff_two_engines (OPEN: mutants)
+   * - signoff-6
+     - a036434
+     - make signoff, final revision, recorded
+     - +8.6
+     - 0.0
+     - +1.2 (shift, FF)
+     - 0
+     - 0
+     - 21,645
+     - signoff_two_engines (OPEN: mutants)

@@ -108,3 +108,44 @@ checks passed, the ``[frozen]`` comparison with the base among them:
 ``record`` failed because runs/signoff.csv had no rows for the final
 revision yet. The hold slack in shift mode at FF is the thinnest margin of
 both revisions.
+
+Release run
+-----------
+
+signoff-5 and signoff-6 are one ``make -j2 signoff THREADS=7
+SIGNOFF_FULL_JOBS=6`` in a clean clone of commit a036434 with an empty build
+folder. It rebuilt both revisions from committed files (the base's DEF came
+out identical to route-15's), ran the whole sign-off with ``--record`` on
+each and the project's own checks on each, and ended with exit 0 after 84
+minutes. runs/signoff.csv is the file that it recorded.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1978 s
+   PASS  faults       1 of 1 items passed, 62 s
+   SIGNOFF OPEN cde_slice (not signed off): 27 passed; open: mutants;
+     not applicable: lock, frozen, antenna, rebuilt, levels, record
+   xcheck: passed
+   FLOORPLAN CHECK PASS
+   CLOCK REPORT PASS
+   FLOW GATE PASS
+
+   PASS  frozen       3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed, 2070 s
+   SIGNOFF OPEN cde_slice_final (not signed off): 28 passed; open: mutants;
+     not applicable: lock, antenna, rebuilt, levels, record
+   xcheck: passed
+   FLOORPLAN CHECK PASS
+   CLOCK REPORT PASS
+   FLOW GATE PASS
+   SAME GRID PASS
+
+The scan check shifted all 16 chains of each revision (32 chains passed),
+and both equivalence proofs of each revision ended EQUIVALENT. Every figure
+of both revisions equals that of signoff-3 and signoff-4. The lock check was
+not applicable in the clone, which has no lock folder beside it; it passes
+in the working checkout (signoff-3 and signoff-4). ``make handoff`` in the
+same clone then wrote both revisions' hand-off folders in 1.5 minutes.
+
+Both revisions stay SIGNOFF OPEN on the mutant check alone, so ``signoff run
+--release`` was not run.
