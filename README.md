@@ -1,48 +1,54 @@
 # Zaffre-CDE slice
 
-`cde_slice` is one of the 96 frequency-domain chromatic dispersion equalizer slices of a 400G coherent DSP at 72 GBd, 48 per polarization. It takes two 8-bit I/Q samples per cycle at 1.5 samples per symbol, equalizes them in two overlap-save engines (FFT-320, coefficient multiply, IFFT-256) and sends two 10-bit I/Q samples per beat at 1.2 samples per symbol. At full rate that is 1500 new samples in and 1200 out per 1000 cycles. It is built in ASAP7 at 1.5 GHz as one flat level with 24 SRAM macros, in an outline that is set again from the two-engine netlist.
+`cde_slice` is one of the 96 frequency-domain chromatic dispersion equalizer slices of a 400G coherent DSP at 72 GBd, 48 per polarization. It takes two 8-bit I/Q samples per cycle at 1.5 samples per symbol, equalizes them in two overlap-save engines (FFT-320, coefficient multiply, IFFT-256) and sends two 10-bit I/Q samples per beat at 1.2 samples per symbol, 1500 new samples in and 1200 out per 1000 cycles. It is built in ASAP7 at 1.5 GHz as one flat level with 24 SRAM macros. The base revision ties the 24-bit output sideband to zero; the final revision adds a timing-error estimator that reports on it, built as an ECO in the base's outline and pins.
 
 ![placement](doc/images/placement.png)
 
-The three-engine base revision gave **SIGNOFF PASS** in the whole run of the sign-off command (run signoff-2, recorded in [runs/signoff.csv](runs/signoff.csv)), and the project's own checks pass on the same layout. The two-engine layout is not built yet, the RTL is not frozen, and the final revision (timing-error estimator) is not built. Figures below come from the three-engine layout of signoff-2 unless the run column says otherwise, and the picture shows that layout.
+This is release 1.0, not signed off. Its figures come from one `make signoff` (84 minutes) from a clean checkout with an empty build folder at commit a036434 (runs signoff-5 and signoff-6, recorded in [runs/signoff.csv](runs/signoff.csv)). Later commits change only documents, run records and how CI schedules its steps. Both revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 25 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons. The five survivors change no output that a port-level test can reach ([runs/function_checks.rst](runs/function_checks.rst)). Because a row is pending, `signoff run --release` cannot pass and was not run. The project's own checks pass on both revisions. The RTL is frozen at commit a63a02e with the outline and pins below; the final revision is the patches in [eco/](eco/) on a copy of it.
 
 ## Targets
 
-SS, 0.63 V, 100 C with 5% OCV; hold also at FF. Timing is the sign-off command's, on extracted parasitics of the routed layout (run signoff-2, layout of commit d648db8, rebuilt identically at 3c14925).
+SS, 0.63 V, 100 C with 5% OCV; hold also at FF. Timing, drop and power are the sign-off command's, on extracted parasitics of the routed layouts.
 
-| target | limit | measured | run |
+| target | limit | base revision (signoff-5) | final revision (signoff-6) |
 |---|---|---|---|
-| core clock `clk`, setup uncertainty 20 ps | 1.5 GHz (666.7 ps) | setup slack +7.2 ps in every mode and corner | signoff-2 |
-| hold, uncertainty 8 ps, SS and FF | 0 ps | hold slack +8.4 ps | signoff-2 |
-| register port clock `reg_clk`, asynchronous | 250 MHz (4.0 ns) | met (in the slack above) | signoff-2 |
-| scan shift clock | 100 MHz (10 ns) | met (shift mode in the slack above) | signoff-2 |
-| sample bus input delay | 433 ps | met; port registers within 31.1 ps of the mean clock arrival (rule 33.3 ps) | signoff-2 |
-| output bus output delay | 300 ps | met | signoff-2 |
-| register port input and output delay | 1.6 ns | met | signoff-2 |
-| SLVT share of cells | at most 32% | 18.4% of 130,064 cells (15.6% at placement) | route-8 |
-| utilization, base revision | 59% (plan's definition) | 58.5% at placement (sign-off's utilisation_pct 61.8%) | place-2, signoff-2 |
-| static IR drop per rail, SRAM at 2 mW each (estimate) | at most 2.5% | 1.59% (11.1 mV), fed every 20 um on the M9 straps | signoff-2 |
-| throughput in | 1500 samples per 1000 cycles | 2250 with three engines | signoff-2 |
-| throughput out | 1200 samples per 1000 cycles | 1800 with three engines | signoff-2 |
-| size (planned) | about 82,000 placed instances | 117,058 synthesized cells, 130,064 placed cells | synth-2, route-8 |
+| core clock `clk`, setup uncertainty 20 ps | 1.5 GHz (666.7 ps) | setup slack +18.3 ps, every mode and corner | setup slack +8.6 ps, every mode and corner |
+| hold, uncertainty 8 ps, SS and FF | 0 ps | +3.8 ps (shift, FF), +5.3 ps (func, FF) | +1.2 ps (shift, FF), +4.0 ps (func, FF) |
+| register port clock `reg_clk`, asynchronous | 250 MHz (4.0 ns) | met (in the slack above) | met |
+| scan shift clock | 100 MHz (10 ns) | met (shift mode in the slack above) | met |
+| sample bus input delay | 433 ps | met; port registers 18.3 ps from the mean clock arrival at SS (rule 33.3 ps) | met; port registers 18.7 ps from the mean at SS |
+| output bus output delay | 300 ps | met | met |
+| register port input and output delay | 1.6 ns | met | met |
+| SLVT share of cells | at most 32% | 17.0% at placement (route-15) | 16.6% at placement (final-2) |
+| utilization, plan's definition | 59% (base), about 64% (final) | 59.1% (route-15) | 64.2% (final-2) |
+| static IR drop per rail, SRAMs at 2 mW (estimate) | at most 2.5% | 2.27% (VSS), 1.83% (VDD) | 1.99% (VSS), 1.62% (VDD) |
+| throughput in | 1500 samples per 1000 cycles | 1500 | 1500 |
+| throughput out | 1200 samples per 1000 cycles | 1200 | 1200 |
+| outline and pins | final identical to base | die 221.94 x 149.04 um, core 219.78 x 146.88 um | outline, pins and pin order: 0 changes against the base's final DEF; macros and supply wiring the same (checks/same_grid.py) |
+| size (planned) | about 82,000 placed instances | 79,223 synthesized cells, 86,953 placed cells | 85,725 synthesized cells, 94,416 placed cells |
+| power on the workload (estimate) | | 136.2 mW | 139.4 mW |
+| coverage, lines and branches | 90% | 99.7%, 99.2% | 99.7%, 99.3% |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 25 of 30 (open), 18 of 20 | 25 of 30 (open), 18 of 20 |
 
-Utilization as the plan defines it is standard-cell area over the core less macros, halos and blockages, after scan insertion and before timing repair (`make check-floorplan`). Power on the workload is 204 mW, an estimate because the SRAMs are modeled at 2 mW each.
+Utilization as the plan defines it is standard-cell area over the placement rows cut around the macros and their halos, less the channel-mouth blockages, after scan insertion and before timing repair (`make check-floorplan`). Power and drop are estimates, because the SRAMs have typical views only and are modeled at 2 mW each.
 
 ## Closed and open
 
-Closed (design of commit 3c14925, figures from signoff-2 in [runs/](runs/runs.rst)):
-- specification, interface, review table, verification plan and integration notes in [doc/](doc/)
-- bit-exact reference model, 35.9 dB from a floating-point equalizer against a 33 dB bound
-- full three-engine RTL, a bench of twelve runs, 99.7% line and 99.2% branch coverage, mutants within the bars
-- synthesis, floorplan, scan (16 chains), power grid to M9, placement, clock tree, routing, fill and GDS at 1.5 GHz, reached from committed files by `make all`
-- the project's own checks: scan shift through every chain, no unknown output after reset, equivalence of the synthesized and final netlists, floorplan and SLVT limits, clock insertion and skew, the slack gate
+Closed:
+- two engines by the plan's sizing rule: 79,247 synthesized cells and 86,977 placed instances against the planned 82,000, 24 SRAMs
+- specification, interface with the sideband format, review table (with the second floorplan review, DR-13 to DR-18), verification plan and integration notes in [doc/](doc/)
+- bit-exact reference model with the timing-error estimator and its offset test (slope 12,430 per symbol, bias -0.0005 symbol at zero offset)
+- outline 221.94 x 149.04 um die, 219.78 x 146.88 um core, derived from the netlist for 59%; pin order in [doc/cde_slice_pins.csv](doc/cde_slice_pins.csv)
+- port registers on balanced leaf buffers of their own, 18.3 ps from the mean clock arrival at SS in the base (rule 33.3 ps)
+- the two array reads that could pass the end of their arrays, rewritten; RTL frozen at a63a02e
+- the final revision as an ECO in the frozen outline: outline, pins and pin order unchanged (the sign-off command's frozen check), macro placement and supply wiring unchanged (checks/same_grid.py)
+- hand-off views of both revisions (`make handoff`)
 
 Open:
-- size: three engines came to 117,058 synthesized cells and 130,064 placed cells against the plan's 82,000 placed instances, so the plan's sizing rule sets `NUM_ENGINES` to 2 and the partition fallback is withdrawn. Two engines are scaled at about 79,000 synthesized and 88,000 placed cells, and their netlist, outline and layout are still to be built and measured
-- the clock tree stage does not steer the port registers to the mean clock arrival; they sit 31.1 ps from it against a 33.3 ps rule, and a two-line RTL change moved them 38 ps off and broke hold at FF (route-9 in [runs/clock_tree_and_routing.rst](runs/clock_tree_and_routing.rst)), so the RTL is not ready to freeze until the tree stage balances them itself
-- two array reads that synthesis flags as able to pass the end of their array (input unit slot select, block control queue read); the indices never reach there, but the rewrite waits for the tree fix above
-- seven surviving mutants, listed with reasons in [runs/function_checks.rst](runs/function_checks.rst)
-- the timing-error estimator of the final revision is not built
+- the mutant check of both revisions: 25 of 30 against a bar of 26. Directed cases, a longer proof time and equivalence proofs of two mutated designs did not replace a survivor; the reasons are in [runs/function_checks.rst](runs/function_checks.rst)
+- `signoff run --release`, which needs nothing pending
+- hold in shift mode at FF is the thinnest margin (+1.2 ps in the final revision), and about 4,100 hold buffers sit on scan-in pins because the chains are not stitched in order of clock arrival
+- the flow's own drop analysis uses the default switching activity: 1.2% at 69 mW on the placed grid (`make ir`), 5.6% at 379 mW on the routed grid; the sign-off figure on the workload's activity (about 136 mW) is the one quoted
 
 ## Running
 
@@ -50,19 +56,24 @@ Open:
 make test
 ```
 
-runs what CI runs: the model's checks, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow to GDS, the floorplan check, the early sign-off on the placed DEF, the slack and routing gate against `signoff/pending`, the scan, four-state, equivalence and clock checks (about 25 minutes on 8 cores). `make all` builds the layout to GDS, `make handoff` writes the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC, GDS, pin order), `make signoff` runs the whole sign-off and the project's own checks (about an hour, up to 36 GB), and `make image` redraws the picture.
+runs what CI runs, in two lanes side by side. The layout lane builds both revisions through detailed routing to GDS, then runs the floorplan check, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of the two revisions' macros and grid, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final revision. A rehearsal of `.ci/run` in a clean clone of commit e10e745 with an empty HOME passed in 22 minutes on this machine, with 5 threads and 5 sign-off jobs a lane. The final revision's coverage and mutants, and its scan, four-state and clock checks, run in `make signoff`.
+
+- `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan).
+- `make signoff` rebuilds both revisions from committed files, runs the whole sign-off on each with `--record`, and the project's own checks on each.
+- `make handoff` writes, after `make signoff`, each revision's hand-off views into `build/<revision>/handoff/`: database, GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, setup and hold reports per mode and corner, the drop report and the pin order. The pin order is committed as [doc/cde_slice_pins.csv](doc/cde_slice_pins.csv).
+- `make image` redraws the picture.
 
 ## Tools needed
 
 - the `signoff` command (sign-off; only its SIGNOFF PASS counts as signed off)
 - synthesis, layout, simulation and equivalence tools as listed in [tools/README.rst](tools/README.rst), with their versions and which tool runs each step
-- Verilator, OpenROAD, KLayout, Tcl
+- Verilator, OpenROAD, KLayout, Tcl, patch
 - python3 with numpy
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification with floorplan, clocks, power grid and budgets
-- [doc/interface.rst](doc/interface.rst): ports, register map and what happens where requests meet
+- [doc/plan.rst](doc/plan.rst): the specification with floorplan, clocks, power grid, budgets, RTL freeze and the final revision
+- [doc/interface.rst](doc/interface.rst): ports, register map, the sideband format and what happens where requests meet
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
