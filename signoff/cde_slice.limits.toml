@@ -83,3 +83,10 @@ min = 1500
 [[goal]]
 figure = "bench_samples_out_per_kcycle"
 min = 1200
+
+# OUTLINE
+# Frozen with the RTL: die 221.94 x 149.04 um, derived for 59% starting utilization; the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+min = 33074
+max = 33082
