@@ -74,7 +74,7 @@ CORNER_INPUTS := flow/settings.tcl flow/corners.tcl flow/timing_reports.tcl cons
     constraints/$(DESIGN)_shift.sdc
 
 cts: $(BUILD_DIR)/5_cts.odb
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl $(CORNER_INPUTS)
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl $(CORNER_INPUTS)
 	$(call run_layout,5_cts,flow/cts.tcl)
 
 global-route: $(BUILD_DIR)/6_global_route.odb
@@ -132,8 +132,10 @@ feed-points: $(BUILD_DIR)/4_place.odb flow/ir.tcl flow/feed_points.py
 early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
 
-check-floorplan: $(BUILD_DIR)/4_place.odb
+# The floorplan is judged as placed, before repair, and the scan chains as routed.
+check-floorplan: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/8_final.odb
 	CHECK_DEF=$(BUILD_DIR)/4_place.def openroad -exit -no_init -no_splash -threads $(THREADS) checks/floorplan_check.tcl
+	CHECK_DEF=$(BUILD_DIR)/8_final.def openroad -exit -no_init -no_splash -threads $(THREADS) checks/scan_chains.tcl
 
 # The pin order for the neighbours is committed. Both revisions must give the same file.
 pin-order: $(BUILD_DIR)/8_final.odb flow/pin_order.py

@@ -289,6 +289,9 @@ foreach net [$block getNets] {
 }
 puts "cts: rule clock_trunk on $trunks nets"
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival once the tree stands, so the constraints are
 # read again on fresh estimates.
@@ -297,6 +300,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # REPAIR
+report_hold_endpoints tree
 repair_timing -setup -setup_margin $setup_margin
 # Hold repair keeps the setup margin too, so its buffers leave the port paths room for routing.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -306,6 +310,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_corners cts
+report_hold_buffers cts
 foreach entry $sram_pins {
     lassign $entry macro clock_pin
     puts [format "cts: %s/%s leads by %.0f ps (slow), %.0f ps (fast)" [$macro getName] $clock_pin \

@@ -9,6 +9,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners global_route
+report_hold_endpoints global_route
 
 # REPAIR ON ROUTES
 global_route -start_incremental
@@ -25,6 +26,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 read_constraints
 report_corners repaired
+report_hold_buffers repaired
 report_port_registers repaired clk {smp_* out_*}
 report_port_registers repaired reg_clk {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -10,15 +10,7 @@ foreach inst [$block getInsts] {
     lappend flops $inst
 }
 
-# A flop whose data comes from another clock or an asynchronous input is a synchronizer's first stage.
-set first_stages {}
-foreach inst $flops {
-    lassign [data_source [$inst findITerm D]] kind source
-    if {($kind eq "port" && $source in $async_inputs) ||
-        ($kind eq "inst" && [info exists domain($source)] && $domain($source) ne $domain($inst))} {
-        lappend first_stages $inst
-    }
-}
+set first_stages [first_stages $flops]
 
 # CHAINS BY LOCATION
 set core_flops {}
@@ -47,16 +39,7 @@ set length {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lmap entry [lindex $chains $chain] {lindex $entry 2}]
     if {![llength $members]} { error "scan: chain $chain is empty" }
-    # A chain never ends on a synchronizer's first stage, so the last flop trades places with the nearest
-    # one that is not.
-    set end [expr {[llength $members] - 1}]
-    for {set index $end} {$index >= 0 && [lindex $members $index] in $first_stages} {incr index -1} {}
-    if {$index < 0} { error "scan: chain $chain holds only first stages" }
-    if {$index != $end} {
-        set keeper [lindex $members $index]
-        set members [lreplace $members $index $index [lindex $members $end]]
-        set members [lreplace $members $end $end $keeper]
-    }
+    set members [end_off_first_stage $members $first_stages]
 
     set scan_in [$block findBTerm scan_in\[$chain\]]
     set net [$scan_in getNet]

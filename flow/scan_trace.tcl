@@ -57,3 +57,31 @@ proc output_net {inst} {
     }
     return $net
 }
+
+# A flop whose data comes from another clock or an asynchronous input is a synchronizer's first stage.
+proc first_stages {flops} {
+    set stages {}
+    foreach inst $flops {
+        set clock [clock_source [$inst findITerm CLK]]
+        lassign [data_source [$inst findITerm D]] kind source
+        if {$kind eq "port" && $source in $::async_inputs} {
+            lappend stages $inst
+        } elseif {$kind eq "inst" && [string match SDFH* [[$source getMaster] getName]] &&
+                  [clock_source [$source findITerm CLK]] ne $clock} {
+            lappend stages $inst
+        }
+    }
+    return $stages
+}
+
+# A chain never ends on a synchronizer's first stage, so the last flop trades places with the nearest one that is
+# not.
+proc end_off_first_stage {members stages} {
+    set end [expr {[llength $members] - 1}]
+    for {set index $end} {$index >= 0 && [lindex $members $index] in $stages} {incr index -1} {}
+    if {$index < 0} { error "scan: a chain holds only first stages" }
+    if {$index == $end} { return $members }
+    set keeper [lindex $members $index]
+    set members [lreplace $members $index $index [lindex $members $end]]
+    lreplace $members $end $end $keeper
+}

@@ -77,6 +77,7 @@ set scan_clock_port clk
 set scan_port_clock reg_clk
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set async_inputs {rst_n reg_rst_n}
+set lockup_latch DLLx1_ASAP7_75t_L
 
 # TARGETS
 set utilization_max 65.0

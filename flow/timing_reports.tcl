@@ -59,3 +59,61 @@ proc report_port_registers {stage clock ports} {
             $stage $corner $clock $count $worst $mean]
     }
 }
+
+# Kind of a timing endpoint or load pin: scan data, flop data, SRAM, port or other logic.
+proc pin_kind {inst pin} {
+    if {[[$inst getMaster] isBlock]} { return sram }
+    if {$pin eq "SI"} { return scan }
+    if {$pin eq "D" && [string match SDFH* [[$inst getMaster] getName]]} { return data }
+    return other
+}
+
+# Endpoints under the hold margin in each scene, by pin kind.
+proc report_hold_endpoints {stage} {
+    set block [ord::get_db_block]
+    foreach scene {slow fast shift_slow shift_fast} {
+        set counts {scan 0 data 0 sram 0 port 0 other 0}
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::hold_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} {
+                dict incr counts port
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            dict incr counts [pin_kind $inst [get_property $pin lib_pin_name]]
+        }
+        puts "$stage: $scene hold endpoints under $::hold_margin ps: $counts"
+    }
+}
+
+# Repair's hold buffers by the pins that they lead to, through other hold buffers.
+proc hold_loads {net} {
+    set kinds {}
+    if {[llength [$net getBTerms]]} { lappend kinds port }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend kinds {*}[hold_loads [$output getNet]] }
+            }
+        } else {
+            lappend kinds [pin_kind $inst [[$iterm getMTerm] getName]]
+        }
+    }
+    lsort -unique $kinds
+}
+
+proc report_hold_buffers {stage} {
+    set counts {}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { dict incr counts [join [hold_loads [$output getNet]] +] }
+        }
+        incr total
+    }
+    puts "$stage: $total hold buffers, by the pins they lead to: $counts"
+}

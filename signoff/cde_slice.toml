@@ -53,7 +53,7 @@ to_ns = "power_to_ns"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after the first global placement and again by clock branch after the clock tree"
 
 # FAULTS
 [[fault]]
@@ -61,6 +61,11 @@ patch = "tests/faults/stop_with_blocks_in_flight.patch"
 fails = "bench"
 
 # STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the tree stage puts where a scan chain steps to a clock branch arriving later than the step's hold margin; they open on the launching clock's low phase"
+
 [[allow]]
 what = "constant_output"
 names = ["out_side"]

@@ -54,7 +54,7 @@ to_ns = "power_to_ns"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after the first global placement and again by clock branch after the clock tree"
 
 # FROZEN OUTLINE AND PINS
 # The final revision is laid out in the base revision's outline with its pins; the two final DEFs are compared.
@@ -67,6 +67,12 @@ reason = "the final revision must keep the base revision's outline and pin place
 [[fault]]
 patch = "tests/faults/final_stop_with_blocks_in_flight.patch"
 fails = "bench"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the tree stage puts where a scan chain steps to a clock branch arriving later than the step's hold margin; they open on the launching clock's low phase"
 
 # CROSSINGS
 [[crossing]]

@@ -69,7 +69,7 @@ $(PLACED_NETLIST): $(BUILD_DIR)/4_place.odb checks/write_netlist.tcl
 	$(call write_netlist,$<,$@)
 
 check-scan: $(NETLIST_FINAL) tests/scan/prepare.py tests/scan/scan_tb.sv
-	python3 tests/scan/prepare.py $(NETLIST_FINAL) $(LOG_DIR)/4_place.log $(CHECK_DIR)/scan
+	python3 tests/scan/prepare.py $(NETLIST_FINAL) $(LOG_DIR)/5_cts.log $(CHECK_DIR)/scan
 	$(call simulate,scan_tb,-f $(CHECK_DIR)/scan/scan.f,$(CHECK_DIR)/scan/scan.log)
 	@grep -E '(PASS|FAIL) chain' $(CHECK_DIR)/scan/scan.log
 	@grep -qx '16 passed, 0 failed' $(CHECK_DIR)/scan/scan.log

@@ -10,11 +10,11 @@ BLOCK = re.compile(r"^(module|primitive)\s+(\w+).*?^end\1\b", re.M | re.S)
 SUMMARY = re.compile(r"^scan: (\d+) flops in (\d+) chains of ([\d ]+),", re.M)
 
 
-def chain_lengths(place_log, cells):
+def chain_lengths(stitch_log, cells):
     # The stitching step logs the chains it built. They must hold every scan flop of the netlist.
-    found = SUMMARY.findall(Path(place_log).read_text())
+    found = SUMMARY.findall(Path(stitch_log).read_text())
     if not found:
-        sys.exit(f"scan: no chain summary in {place_log}")
+        sys.exit(f"scan: no chain summary in {stitch_log}")
     flops, chains, lengths = found[-1]
     lengths = [int(length) for length in lengths.split()]
     if int(chains) != CHAINS or len(lengths) != CHAINS:
@@ -60,14 +60,14 @@ def cell_models(wanted, model_dir):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: prepare.py NETLIST PLACE_LOG BUILD")
-    netlist, place_log, build = sys.argv[1:]
+        sys.exit("usage: prepare.py NETLIST STITCH_LOG BUILD")
+    netlist, stitch_log, build = sys.argv[1:]
     root = Path(__file__).resolve().parents[2]
     build = Path(build)
     build.mkdir(parents=True, exist_ok=True)
 
     cells = [name for name in INSTANCE.findall(Path(netlist).read_text()) if FLAVOUR.match(name)]
-    lengths = chain_lengths(place_log, cells)
+    lengths = chain_lengths(stitch_log, cells)
     print(f"scan: {CHAINS} chains of {' '.join(map(str, lengths))}")
 
     # The clock gate keeps the model of the unit benches.

@@ -1,0 +1,107 @@
+set platform $::env(PLATFORM_DIR)
+source flow/settings.tcl
+source flow/scan_trace.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+    puts "FAIL $message"
+    incr ::failures
+}
+
+# SCAN CHAINS
+set plain [lmap inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} { $inst } else continue
+}]
+if {[llength $plain]} { fail "[llength $plain] flops have no scan twin" }
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops $inst 0 }
+}
+# Scan data pins and ports that a net reaches, through the buffers and inverters that repair may add and the
+# lockup latches of the tree stage.
+proc reached {net} {
+    set scan_pins {}
+    set ports [lmap port [$net getBTerms] {$port getName}]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[$pin isOutputSignal]} continue
+        if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
+            lappend scan_pins $inst
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match DLL* $master] && [[$pin getMTerm] getName] eq "D")} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lassign [reached [$output getNet]] more_pins more_ports
+                    lappend scan_pins {*}$more_pins
+                    lappend ports {*}$more_ports
+                }
+            }
+        }
+    }
+    list $scan_pins $ports
+}
+
+set stitched 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set count 0
+    set clocks {}
+    set last ""
+    set ports {}
+    set expected [expr {$chain == $scan_port_chain ? $scan_port_clock : $scan_clock_port}]
+    while {$net ne "NULL"} {
+        lassign [reached $net] next ports
+        if {[llength $next] > 1} { fail "chain $chain forks after [$last getName]" }
+        set next [lindex $next 0]
+        if {$next eq ""} break
+        if {[dict get $flops $next]} {
+            fail "chain $chain meets [$next getName] twice"
+            break
+        }
+        dict set flops $next 1
+        dict set clocks [clock_source [$next findITerm CLK]] 1
+        set last $next
+        incr count
+        set net [[$next findITerm QN] getNet]
+    }
+    if {$count == 0} {
+        fail "chain $chain is not stitched"
+        continue
+    }
+    incr stitched
+    lappend lengths $count
+    if {"scan_out\[$chain\]" ni $ports} { fail "chain $chain does not end at scan_out\[$chain\]" }
+    if {[dict keys $clocks] ne [list $expected]} { fail "chain $chain runs on [dict keys $clocks], not $expected" }
+    lassign [data_source [$last findITerm D]] kind source
+    if {$kind eq "port" && $source in $async_inputs} {
+        fail "chain $chain ends on the first stage [$last getName]"
+    } elseif {$kind eq "inst" && [string match SDFH* [[$source getMaster] getName]] &&
+              [clock_source [$source findITerm CLK]] ne $expected} {
+        fail "chain $chain ends on the first stage [$last getName]"
+    }
+}
+set loose [llength [lmap {inst seen} $flops { if {!$seen} { set inst } else continue }]]
+if {$stitched} {
+    if {$loose} { fail "$loose scan flops are on no chain" }
+    set core_lengths [lrange $lengths 0 end-1]
+    if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+        fail "core chains are not balanced: $core_lengths"
+    }
+}
+puts "scan: [dict size $flops] flops, $stitched chains of [join $lengths { }]"
+
+if {$failures} {
+    puts "SCAN CHAIN CHECK FAIL ($failures)"
+    exit 1
+}
+puts "SCAN CHAIN CHECK PASS"
