@@ -437,11 +437,10 @@ Modes and scan
 
 * ``func`` has ``scan_en`` low. ``shift`` has ``scan_en`` high, and both
   clocks run at 100 MHz from their ports.
-* Full scan with 16 chains. Chains 0 to 14 are on ``clk`` and are balanced
-  by location, cut into stripes of equal flop count from south to north
-  across the two engine bands. The input and output unit flops join the
-  chain of their stripe. Chain 15 holds the ``reg_clk`` flops of the
-  register port, so no chain mixes clocks.
+* Full scan with 16 chains. Chains 0 to 14 are on ``clk`` and hold equal
+  flop counts, within one flop. They follow the clock tree, as described
+  under "Scan chain order" below. Chain 15 holds the ``reg_clk`` flops of
+  the register port, so no chain mixes clocks.
 * Every clock gate is an ICG cell behind ``cde_clock_gate`` with its test
   enable on ``scan_en``, so every gate is open in shift.
 
@@ -810,12 +809,58 @@ so a tighter spread would need a delay cell per gate. The trunks carry a
 rule of double width and spacing. ``reg_clk`` has 122 sinks and about 71 ps
 of insertion.
 
-The registers behind the engine and IFFT gates arrive up to about 130 ps
-after the free-running ones at SS. Hold repair therefore adds about 4,100
-buffers, almost all on scan-in pins where a chain steps from a late flop to
-an early one (2,974 at the tree stage and 1,131 after global routing in
-route-15). Stitching the chains in order of clock arrival would save most
-of them. It is not done in this revision.
+The registers behind the engine and IFFT gates arrive up to about 95 ps
+after the earliest free-running ones at SS, and 50 ps at FF.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+A scan step from flop A to flop B meets hold when B's clock arrives no
+later than A's by more than the step's margin. At FF in shift mode
+
+.. math::
+
+   m = t_{cq} + t_{wire} - t_{hold} - 8\,\mathrm{ps}
+       - 0.05\,(L_A + L_B)
+
+where :math:`L_A` and :math:`L_B` are the two clock paths below the last
+buffer they share, since the 5% derate is taken off only the shared part.
+With ``SDFHx1`` the clock-to-QN delay is about 34 ps at FF and the scan data
+hold about 6.6 ps, and steps within one leaf had 14 to 28 ps of margin
+(median 18.5 ps) on a tree-stage database of release 1.0. Two flops whose
+branches part at the root, 130 to 165 ps above each at FF, lose another 13
+to 16 ps. The location stripes of release 1.0 stepped between branches at
+random. Before repair, 734 scan data pins had less than the 5 ps repair
+margin at FF, and repair added 2,980 hold buffers at the tree stage and
+1,136 after global routing, 3,118 of them in front of scan data pins.
+
+The tree stage therefore stitches the chains again once the tree stands,
+before repair (``flow/scan_order.tcl``):
+
+* The tree below each clock port is read by query. Every buffer, inverter
+  and clock gate on a clock net leads to a branch, and every scan flop's
+  FF arrival is taken from timing.
+* The flops are ordered depth first from the port. At each net its own
+  flops and its branches go from the latest mean arrival to the earliest,
+  and a leaf's flops are walked nearest first. Consecutive flops then share
+  most of their clock path, and arrivals fall through each subtree.
+* The ``clk`` sequence is cut into 15 chains of equal count, and chain 15
+  takes the ``reg_clk`` sequence. No chain ends on a synchronizer's first
+  stage.
+* Each step between two leaves is then timed. Where its hold slack is still
+  negative in any mode or corner, a ``DLLx1`` lockup latch clocked by the
+  launching leaf goes between the two flops. It opens on the launching
+  clock's low phase, so the data moves half a period after the capture edge
+  (5 ns in shift, 333 ps in functional mode).
+* Steps with less than the 5 ps repair margin get a buffer or two from hold
+  repair. The first flop of chain 0 is the latest ``clk`` flop, a register
+  port staging flop at 228 ps at FF, while the scan ports are timed from the
+  mean arrival of 168 ps, so its scan input takes a short buffer chain.
+
+Placement keeps a first stitch by location, so that placement and the early
+sign-off see complete chains. The tree stage removes it, with any buffers
+that repair had put on it alone. The run record "Scan chains by clock
+branch" gives the figures.
 
 The sign-off command puts the port registers of ``clk`` 18.3 ps from the
 mean at SS, 14.9 ps at TT and 12.7 ps at FF in functional mode (signoff-3),
