@@ -223,7 +223,7 @@ foreach inst $flops {
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
     [$latch findITerm D] connect [$pin getNet]
-    set net [odb::dbNet_create $block scan_lockup_$latches]
+    set net [odb::dbNet_create $block scan_lockup_${latches}_q]
     [$latch findITerm Q] connect $net
     $pin disconnect
     $pin connect $net

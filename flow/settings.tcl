@@ -108,7 +108,7 @@ set port_tap_trials 8             ;# best predictions tried for each buffer size
 # ROUTING
 set pin_column_margin 0.06        ;# um of M5 blockage either side of each SRAM pin column
 set routed_setup_margin 2.0       ;# ps, on extracted wires
-set routed_hold_margin 3.0        ;# ps
+set routed_hold_margin 6.0        ;# ps, for 5 ps at sign-off, whose extraction read up to 0.8 ps less
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
