@@ -1,0 +1,114 @@
+Scan chains by clock branch
+===========================
+
+Release 1.0 stitched the 15 ``clk`` chains in stripes by location. Hold repair
+then added 4,116 buffers to the base revision and 4,429 to the final revision,
+about three quarters of them in front of scan data pins, and shift-mode hold
+at FF was the thinnest margin of both revisions. This record covers the runs
+that restitched the chains from the clock tree. The method and its margin are
+derived in the plan, section "Scan chain order". RTL, bench, pins and outline
+did not change.
+
+Each run was made with ``make`` on 7 threads. Hold buffers are counted by the
+pins that they lead to, through other hold buffers (``report_hold_buffers``
+in the stage logs): scan data pins, flop data pins, other logic (gates in
+front of a flop's data pin or a clock gate's enable) and SRAM inputs.
+
+Cause
+-----
+
+The release 1.0 stripes stepped between clock branches at random. Before
+repair, on the tree-stage database of release 1.0 (run scan-1 below, same
+placement and tree), the endpoints under the 5 ps repair margin were:
+
+.. code-block:: text
+
+   tree: fast hold endpoints under 5.0 ps: scan 732 data 85 sram 70 port 0 other 0
+   tree: shift_fast hold endpoints under 5.0 ps: scan 734 data 85 sram 70 port 0 other 0
+
+A typical failing step launched from a free-running flop at 166 ps and
+captured at an IFFT-gated flop at 198 ps (FF), with the two clock paths
+parting at the root, so 5% OCV took another 16 ps.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - outcome
+   * - scan-1
+     - efa5a56 (working tree)
+     - tree stage of the base on release 1.0's placement, chains restitched,
+       then global route, in a scratch folder
+     - 2 lockup latches, 578 hold buffers at the tree stage, 1,081 after
+       global routing; scan endpoints under 5 ps at FF: 734 before, 7 after
+   * - scan-2
+     - efa5a56
+     - both revisions to GDS, routed hold margin 3 ps
+     - sign-off timing on the base: parasitics check failed on the two latch
+       nets, hold at FF in shift +4.5 ps on ``scan_in[10]``
+   * - scan-3
+     - 7d9e0ba without 7ff1327
+     - routed hold margin 6 ps, nets renamed
+     - routed repair padded every end near the margin: 513 hold buffers for
+       one scan-in path at 5.0 ps
+   * - scan-4
+     - 76f6b2b
+     - routed repair mends only the ends under the margin
+     - one hold buffer; base 1,082 and final revision 956 hold buffers
+
+scan-1. The tree stage reads the tree below ``clk`` and ``reg_clk``, orders
+the flops depth first from the latest branch, and walks each leaf's flops
+nearest first:
+
+.. code-block:: text
+
+   scan: 16511 flops in 16 chains of 1092 1093 1092 1093 1093 1092 1093 1092 1093 1093 1092 1093 1092 1093 1093 122, 4 first stages
+   scan: 411 steps cross clock branches, 2 lockup latches, 33 buffers of the old chains removed
+   scan: chain wire 29256 um by clock branch, 32264 um by location
+   tree: shift_fast hold endpoints under 5.0 ps: scan 7 data 80 sram 78 port 0 other 0
+   cts: 578 hold buffers, by the pins they lead to: other 297 scan 13 data 255 sram 13
+
+A simple model of the step margin (clock-to-QN, hold, uncertainty and the
+derate below the shared buffer, calibrated on steps within one leaf) had
+predicted 863 failing steps for the stripes, 189 to 318 for stripes sorted
+into arrival tiers, and 22 for the depth-first order, of which three crossed
+at the root by 23 to 33 ps. The tree stage found two such crossings with
+negative slack and put a latch on each. Chain 0 starts at the latest ``clk``
+flop (228 ps at FF against the scan ports' 168 ps), so its scan-in path takes
+six buffers.
+
+scan-2. Sign-off's parasitics check failed on ``scan_lockup_0`` and
+``scan_lockup_1``, which it read as having partial parasitics. Each latch and
+its output net had the same name, and the two appear in the
+SPEF name map with one name under two indices. The nets are now named
+``scan_lockup_N_q``. The rest of the timing group passed, with shift-mode hold at FF at +4.5 ps on
+``scan_in[10]`` to the first flop of chain 10 (the flow read 5.0 ps). The
+scan chain check failed on both revisions at first, since it knew only the
+latch master that the tree stage places and repair had swapped the latches to
+SLVT. It now traces through any ``DLL`` cell.
+
+scan-3. With the routed hold margin at 6 ps, for 5 ps at sign-off, the
+routed repair found one end under the margin and added 513 hold buffers and
+245 resizes, because it also pads the ends that meet the margin. scan-4
+passes ``-hold_missed_only`` to that repair (tools/route_repair.tcl), and the
+same path takes one buffer.
+
+Check of the chain check
+------------------------
+
+The chain check (``checks/scan_chains.tcl``, run by ``make check-floorplan``
+on the routed DEF) passes on both revisions of scan-4. On a copy of the base's
+final DEF with the capture pin taken off the net of ``scan_lockup_0`` it
+fails:
+
+.. code-block:: text
+
+   FAIL chain 13 does not end at scan_out[13]
+   FAIL 101 scan flops are on no chain
+   FAIL core chains are not balanced: 1092 1093 1092 1093 1093 1092 1093 1092 1093 1093 1092 1093 1092 992 1093
+   SCAN CHAIN CHECK FAIL (3)
