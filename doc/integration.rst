@@ -124,9 +124,14 @@ Clocks, resets and scan
   section "Resets".
 * ``scan_en`` high selects shift and opens every clock gate. There are 16
   chains. Chains 0 to 14 are on ``clk`` and chain 15 on ``reg_clk``, so the
-  tester must pulse both clocks while shifting. ``scan_out`` is driven low
-  until the chains are stitched, and the chain lengths are in each
-  revision's netlist.
+  tester must pulse both clocks while shifting. Each chain shifts one bit on
+  each rising edge. The ``clk`` chains hold 1,092 or 1,093 flops in the base
+  revision and 1,204 or 1,205 in the final revision, and the ``reg_clk``
+  chain 122 in both. A few steps that cross to a later clock branch pass
+  through a lockup latch (``scan_lockup_*``) that opens while the launching
+  clock is low. It adds no bit, but each shift clock must stay low for at
+  least 100 ps so that the latch passes its data before the next rising
+  edge. The 50% duty cycle at 100 MHz gives 5 ns.
 
 Power
 -----

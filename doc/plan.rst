@@ -1250,8 +1250,8 @@ on it:
   macros and the channel-mouth blockages. Taps are placed again with the
   base's settings.
 * The base's own stage scripts then run unchanged on the new netlist: scan
-  swap, power grid, placement with scan stitching, clock tree, routing, fill
-  and GDS. The grid script on the same floorplan gives the same grid.
+  swap, power grid, placement, clock tree with the chains stitched by clock
+  branch, routing, fill and GDS. The grid script on the same floorplan gives the same grid.
 * The final revision has its own sign-off configuration with the same locked
   limits. Its ``[frozen]`` table compares the final DEF with the base's for
   the outline, the pins and the pin order. ``checks/same_grid.py`` compares

@@ -239,3 +239,43 @@ are not measured before the clock tree and routing.
      - 0
      - 21,645
      - signoff_two_engines (OPEN: mutants)
+   * - scan-1
+     - efa5a56 (working tree)
+     - base, global route, chains by clock branch, scratch folder
+     - +16.1
+     - 0.0
+     - +7.5 (FF)
+     - 0
+     -
+     -
+     - scan_by_clock_branch
+   * - scan-2
+     - efa5a56
+     - both revisions, fill, GDS; sign-off timing on the base
+     - +13.8
+     - 0.0
+     - +5.0 (shift, FF)
+     - 0
+     - 0
+     - 20,232
+     - scan_by_clock_branch
+   * - scan-3
+     - 7d9e0ba without 7ff1327
+     - both revisions, fill, GDS, routed hold margin 6 ps
+     - +13.8
+     - 0.0
+     - +8.2 (FF)
+     - 0
+     - 0
+     -
+     - scan_by_clock_branch (513 hold buffers in routed repair)
+   * - scan-4
+     - 76f6b2b
+     - both revisions, fill, GDS; sign-off timing on both
+     - +13.8 (final revision +12.5)
+     - 0.0
+     - +6.6 (FF; final revision +7.5)
+     - 0
+     - 0
+     - 20,232 (final revision 21,370)
+     - scan_by_clock_branch

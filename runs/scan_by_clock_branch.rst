@@ -98,6 +98,118 @@ routed repair found one end under the margin and added 513 hold buffers and
 passes ``-hold_missed_only`` to that repair (tools/route_repair.tcl), and the
 same path takes one buffer.
 
+At the tree stage and global route
+----------------------------------
+
+Release 1.0 figures come from the last build of its flow on this machine,
+whose logs match runs route-15 and final-2. Release 1.1 is scan-4. Slacks are
+the flow's own worst setup and hold on estimated wires, in ps, at the tree
+stage after repair and after the repair on global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.0
+     - base 1.1
+     - final 1.0
+     - final 1.1
+   * - hold buffers after the tree stage
+     - 2,980
+     - 578
+     - 2,853
+     - 443
+   * - hold buffers after global routing
+     - 4,116
+     - 1,081
+     - 4,429
+     - 956
+   * - of these, in front of scan data pins
+     - 3,118
+     - 43
+     - 3,559
+     - 37
+   * - in front of flop data pins
+     - 613
+     - 667
+     - 569
+     - 601
+   * - in front of other logic
+     - 360
+     - 343
+     - 296
+     - 313
+   * - in front of SRAM inputs
+     - 25
+     - 28
+     - 5
+     - 5
+   * - lockup latches
+     - 0
+     - 2
+     - 0
+     - 1
+   * - tree stage, setup / hold, func SS
+     - 11.2 / 16.6
+     - 15.2 / 21.2
+     - 16.1 / 15.8
+     - 19.5 / 17.7
+   * - tree stage, setup / hold, func FF
+     - 101.2 / 5.4
+     - 104.4 / 6.1
+     - 115.1 / 6.0
+     - 115.8 / 6.2
+   * - tree stage, setup / hold, shift SS
+     - 373.9 / 16.6
+     - 361.6 / 21.2
+     - 336.8 / 15.8
+     - 335.9 / 16.4
+   * - tree stage, setup / hold, shift FF
+     - 486.1 / 5.4
+     - 479.9 / 6.1
+     - 462.1 / 6.0
+     - 461.9 / 6.2
+   * - global route, setup / hold, func SS
+     - 15.6 / 22.2
+     - 16.1 / 22.1
+     - 11.1 / 20.0
+     - 14.1 / 24.1
+   * - global route, setup / hold, func FF
+     - 104.3 / 6.0
+     - 104.5 / 7.5
+     - 104.4 / 7.9
+     - 104.7 / 8.4
+   * - global route, setup / hold, shift SS
+     - 377.6 / 22.2
+     - 366.0 / 22.1
+     - 371.2 / 20.0
+     - 363.9 / 24.1
+   * - global route, setup / hold, shift FF
+     - 489.7 / 6.0
+     - 482.7 / 7.5
+     - 481.3 / 7.9
+     - 478.2 / 8.4
+   * - chain wire, flop to flop (um)
+     - 32,264
+     - 29,256
+     - 35,968
+     - 33,913
+   * - global-route wirelength, all nets (um)
+     - 484,919
+     - 484,762
+     - 515,544
+     - 525,080
+
+In release 1.0, 111 (base) and 37 (final) of the buffers in front of scan
+data pins led to other logic too. The hold buffers in front of scan data
+pins that remain are the chain heads
+(six on chain 0 of the base) and steps between neighbouring branches with less
+than the 5 ps margin. Those in front of functional pins changed little: most
+come from the hold repair that follows the setup repair on global routes (499
+of them in the base), which pads every end near the margin. The final
+revision's global-route wirelength rose by 1.9% although its chain wire fell,
+so the scan wiring is not what changed it. It was not looked into further.
+
 Check of the chain check
 ------------------------
 
