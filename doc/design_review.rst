@@ -238,3 +238,66 @@ budgets were recomputed and held. The faults it showed are below.
        clock section describes the tree that the tree builder grows, with no
        buffer over a macro.
      - the router's congestion report, ``make check-clocks``
+
+Scan chains by clock branch
+---------------------------
+
+Release 1.1 stitches the scan chains again at the tree stage, in clock order
+with lockup latches, so the plan's section "Scan chain order" was reviewed by
+a reviewer who had no part in it and read only the requirements and the plan.
+Scan steps and latch steps in both modes at SS and FF, the chain heads and
+tails, chain balance, the ``reg_clk`` chain, the clock gates in shift and the
+final revision were worked through. The lockup latches, the balance and the
+gates held. The faults it showed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - DR-19
+     - minor
+     - The step margin left out the 5% early derate on the launching flop and
+       its wire. With it a step within one leaf keeps about 17.7 ps, not
+       19.4 ps, and a step between branches that part at the root keeps 1 to
+       5 ps at equal arrivals, under the repair margin. The text also put the
+       latch's data move after the capture edge instead of the launch edge.
+     - The formula takes 0.95 of the clock-to-QN and wire delay, and the
+       figures and the latch sentence are corrected.
+     - tree-stage hold endpoints in the run record "Scan chains by clock
+       branch"
+   * - DR-20
+     - minor
+     - The plan did not say which clock chain 15's scan ports are timed from.
+       Timed from the ``clk`` mean (168 ps at FF) they would be 129 ps off
+       ``reg_clk``'s own insertion, and left asynchronous they would be
+       unconstrained.
+     - The shift constraints time chain 15's ports from the mean ``reg_clk``
+       arrival and the others from the mean ``clk`` arrival, which the plan
+       now states.
+     - the constrained and slack checks of sign-off in shift mode
+   * - DR-21
+     - minor
+     - The nearest-first walk can put a synchronizer's first stage inside a
+       chain, where its output feeds the next flop's scan data pin or a
+       lockup latch.
+     - No change. In functional mode that pin is not selected, so the first
+       stage still drives only its second stage. The rule that no chain ends
+       on a first stage stays, and the plan says why a first stage inside a
+       chain is harmless.
+     - the crossings check of sign-off, which runs with the modes' case
+       analysis
+   * - DR-22
+     - minor
+     - Every clock gate is open in shift, the SRAM port gates too, so each
+       SRAM is written with whatever its control flops hold. The interface
+       did not say that the coefficients are lost after scan.
+     - The interface specification, section "Scan shift", says that SRAM
+       contents are lost and that the slice must be reset and its
+       coefficients loaded again after scan.
+     - none; the behaviour is unchanged from release 1.0 and only stated
+

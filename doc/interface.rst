@@ -403,3 +403,12 @@ port accepts a transfer while its logic is in reset. Sample beats are taken
 from the eighth rising edge of ``clk`` after ``rst_n`` rises; earlier beats are
 dropped without an error. A register request waits until both resets have
 ended.
+
+Scan shift
+----------
+
+While ``scan_en`` is high every clock gate is open, the SRAM port gates
+among them, so each SRAM is clocked with whatever its control flops hold.
+Every SRAM's contents, the coefficients among them, must be taken as lost
+after scan shift. After scan the slice must be reset with both resets and its
+coefficients loaded again before samples are sent.

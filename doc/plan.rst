@@ -820,16 +820,17 @@ later than A's by more than the step's margin. At FF in shift mode
 
 .. math::
 
-   m = t_{cq} + t_{wire} - t_{hold} - 8\,\mathrm{ps}
+   m = 0.95\,(t_{cq} + t_{wire}) - t_{hold} - 8\,\mathrm{ps}
        - 0.05\,(L_A + L_B)
 
 where :math:`L_A` and :math:`L_B` are the two clock paths below the last
-buffer they share, since the 5% derate is taken off only the shared part.
-With ``SDFHx1`` the clock-to-QN delay is about 34 ps at FF and the scan data
-hold about 6.6 ps, and steps within one leaf had 14 to 28 ps of margin
-(median 18.5 ps) on a tree-stage database of release 1.0. Two flops whose
-branches part at the root, 130 to 165 ps above each at FF, lose another 13
-to 16 ps. The location stripes of release 1.0 stepped between branches at
+buffer they share, since the derate on the shared part cancels. With
+``SDFHx1`` the clock-to-QN delay is about 34 ps at FF and the scan data hold
+about 6.6 ps, so a step within one leaf keeps about 17 ps with a short wire.
+Such steps had 14 to 28 ps of margin (median 18.5 ps) on a tree-stage
+database of release 1.0. Two flops whose branches part at the root, 130 to
+165 ps above each at FF, lose another 13 to 16 ps, which leaves them under
+the 5 ps repair margin even at equal arrivals. The location stripes of release 1.0 stepped between branches at
 random. Before repair, 734 scan data pins had less than the 5 ps repair
 margin at FF, and repair added 2,980 hold buffers at the tree stage and
 1,136 after global routing, 3,118 of them in front of scan data pins.
@@ -846,16 +847,21 @@ before repair (``flow/scan_order.tcl``):
   most of their clock path, and arrivals fall through each subtree.
 * The ``clk`` sequence is cut into 15 chains of equal count, and chain 15
   takes the ``reg_clk`` sequence. No chain ends on a synchronizer's first
-  stage.
+  stage. A first stage may sit inside a chain, where it drives only the
+  next flop's scan data pin, which functional mode does not select.
 * Each step between two leaves is then timed. Where its hold slack is still
   negative in any mode or corner, a ``DLLx1`` lockup latch clocked by the
   launching leaf goes between the two flops. It opens on the launching
-  clock's low phase, so the data moves half a period after the capture edge
-  (5 ns in shift, 333 ps in functional mode).
+  clock's low phase, so the data moves half a period after the launch edge
+  (5 ns in shift, 333 ps in functional mode), and the chain keeps its length.
 * Steps with less than the 5 ps repair margin get a buffer or two from hold
   repair. The first flop of chain 0 is the latest ``clk`` flop, a register
   port staging flop at 228 ps at FF, while the scan ports are timed from the
   mean arrival of 168 ps, so its scan input takes a short buffer chain.
+
+In shift mode the scan ports of chains 0 to 14 are timed from the mean
+``clk`` arrival and those of chain 15 from the mean ``reg_clk`` arrival,
+with 0 ps of hold delay at the port.
 
 Placement keeps a first stitch by location, so that placement and the early
 sign-off see complete chains. The tree stage removes it, with any buffers
