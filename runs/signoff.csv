@@ -4,34 +4,34 @@ cde_slice,bench_power_from_ns,14912
 cde_slice,bench_power_to_ns,19766
 cde_slice,bench_samples_in_per_kcycle,1500
 cde_slice,bench_samples_out_per_kcycle,1200
-cde_slice,cell_area_um2,13388.6
+cde_slice,cell_area_um2,13161.3
 cde_slice,core_area_um2,32281.3
 cde_slice,die_area_um2,33077.9
 cde_slice,excepted_endpoints,684
 cde_slice,exceptions,22
-cde_slice,hold_slack_ns,0.003838
+cde_slice,hold_slack_ns,0.005803
 cde_slice,max_delays_ns,5.2667
 cde_slice,period_ns,0.6667
-cde_slice,power_mw,136.155
-cde_slice,setup_slack_ns,0.018341
+cde_slice,power_mw,134.924
+cde_slice,setup_slack_ns,0.018036
 cde_slice,synth_cells,79223
-cde_slice,timed_endpoints,69486
-cde_slice,wire_length_um,331515
+cde_slice,timed_endpoints,69490
+cde_slice,wire_length_um,334871
 cde_slice_final,bench_cycles,31937
 cde_slice_final,bench_power_from_ns,14912
 cde_slice_final,bench_power_to_ns,19766
 cde_slice_final,bench_samples_in_per_kcycle,1500
 cde_slice_final,bench_samples_out_per_kcycle,1200
-cde_slice_final,cell_area_um2,14574.4
+cde_slice_final,cell_area_um2,14299.2
 cde_slice_final,core_area_um2,32281.3
 cde_slice_final,die_area_um2,33077.9
 cde_slice_final,excepted_endpoints,684
 cde_slice_final,exceptions,22
-cde_slice_final,hold_slack_ns,0.001172
+cde_slice_final,hold_slack_ns,0.006186
 cde_slice_final,max_delays_ns,5.2667
 cde_slice_final,period_ns,0.6667
-cde_slice_final,power_mw,139.358
-cde_slice_final,setup_slack_ns,0.008618
+cde_slice_final,power_mw,138.391
+cde_slice_final,setup_slack_ns,0.009883
 cde_slice_final,synth_cells,85725
-cde_slice_final,timed_endpoints,76250
-cde_slice_final,wire_length_um,355149
+cde_slice_final,timed_endpoints,76252
+cde_slice_final,wire_length_um,363028
