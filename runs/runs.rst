@@ -279,3 +279,23 @@ are not measured before the clock tree and routing.
      - 0
      - 20,232 (final revision 21,370)
      - scan_by_clock_branch
+   * - signoff-7
+     - e6b03b8
+     - make signoff, base, recorded (release 1.1)
+     - +18.0
+     - 0.0
+     - +5.8 (func and shift, FF)
+     - 0
+     - 0
+     - 20,232
+     - scan_by_clock_branch (OPEN: mutants)
+   * - signoff-8
+     - e6b03b8
+     - make signoff, final revision, recorded (release 1.1)
+     - +9.9
+     - 0.0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 21,370
+     - scan_by_clock_branch (OPEN: mutants)

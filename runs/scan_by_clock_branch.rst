@@ -210,6 +210,130 @@ of them in the base), which pads every end near the margin. The final
 revision's global-route wirelength rose by 1.9% although its chain wire fell,
 so the scan wiring is not what changed it. It was not looked into further.
 
+Release 1.1 sign-off
+--------------------
+
+One ``make -j2 signoff THREADS=7 SIGNOFF_FULL_JOBS=6`` in a clean clone of
+commit e6b03b8 with an empty build folder and an empty HOME took 71 minutes
+and exited 0 (runs signoff-7 and signoff-8, recorded in runs/signoff.csv):
+
+.. code-block:: text
+
+   SIGNOFF OPEN cde_slice (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN cde_slice_final (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, record
+   frozen | outline | 0 changes
+   frozen | pins | 0 changes
+   frozen | pin_order | 0 changes
+
+The project's own checks passed on both revisions: the floorplan check, the
+chain check on the routed DEF, scan shift through all 16 chains, the
+four-state check, equivalence of the synthesized and the routed netlist, the
+clock report, the flow gate and the same-grid comparison. The mutant check is
+open as in release 1.0, with the same five survivors. The lock check was not
+applicable in the clone, which has no lock folder beside it.
+
+Release 1.0 figures are signoff-5 and signoff-6 (commit a036434). Slack is in
+ps, area in um², power on the workload in mW at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.0
+     - base 1.1
+     - final 1.0
+     - final 1.1
+   * - hold buffers
+     - 4,116
+     - 1,082
+     - 4,429
+     - 956
+   * - lockup latches
+     - 0
+     - 2
+     - 0
+     - 1
+   * - setup repair's buffers in front of scan data pins
+     - 437
+     - 849
+     - 578
+     - 971
+   * - placed cells (sign-off)
+     - 86,953
+     - 84,793
+     - 94,416
+     - 91,817
+   * - cell area (sign-off)
+     - 13,388.6
+     - 13,161.3
+     - 14,574.4
+     - 14,299.2
+   * - power on the workload (estimate)
+     - 136.2
+     - 134.9
+     - 139.4
+     - 138.4
+   * - leakage power
+     - 3.34
+     - 3.30
+     - 3.35
+     - 3.34
+   * - setup, func SS / TT / FF
+     - 18.3 / 78.1 / 108.0
+     - 18.0 / 78.3 / 108.2
+     - 8.6 / 72.0 / 103.6
+     - 9.9 / 72.3 / 104.6
+   * - hold, func SS / TT / FF
+     - 22.0 / 11.5 / 5.3
+     - 24.6 / 12.6 / 5.8
+     - 21.5 / 12.2 / 4.0
+     - 25.3 / 14.8 / 6.2
+   * - setup, shift SS / TT / FF
+     - 385.7 / 454.6 / 492.3
+     - 370.6 / 444.3 / 485.4
+     - 375.2 / 444.9 / 483.9
+     - 365.2 / 441.3 / 483.1
+   * - hold, shift SS / TT / FF
+     - 22.0 / 9.1 / 3.8
+     - 24.6 / 12.6 / 5.8
+     - 19.0 / 10.6 / 1.2
+     - 25.3 / 14.8 / 6.2
+   * - port registers from the mean, func SS
+     - 18.3
+     - 19.8
+     - 18.7
+     - 18.0
+   * - static IR drop, worst rail (estimate)
+     - 2.27%
+     - 2.26%
+     - 1.99%
+     - 1.98%
+   * - routed wire length (um)
+     - 331,515
+     - 334,871
+     - 355,149
+     - 363,028
+   * - chain lengths, ``clk`` / ``reg_clk``
+     - 1,092-1,093 / 122
+     - 1,092-1,093 / 122
+     - 1,204-1,205 / 122
+     - 1,204-1,205 / 122
+
+Hold buffers fell by 3,034 in the base and 3,473 in the final revision, and
+shift-mode hold at FF rose to +5.8 and +6.2 ps. Setup moved by -0.3 ps in the
+base and +1.3 ps in the final revision, and functional hold improved in both.
+
+Placed cells fell by 2,160 and 2,599, less than the hold buffers. In release
+1.0 a hold buffer in front of a scan data pin also kept that pin's wire off
+its flop's output net. Without it, the setup repair at the tree stage put 412
+more buffers in front of scan data pins of flops on late paths in the base
+and 393 more in the final revision, and it rebuilt more cones of logic (1,816
+cells from rebuilt cones against 1,133 in the base). The removed buffers are small and
+switch only with their flop's output, so the power on the workload fell by
+1.2 mW and 1.0 mW (0.9% and 0.7%). The routed wire length rose by 1.0% and
+2.2%. Utilization by the plan's definition (59.1% and 64.2%) and the SLVT
+share (17.0% and 16.6%) are taken at placement and did not change.
+
 Check of the chain check
 ------------------------
 
