@@ -68,7 +68,7 @@ Open:
 make test
 ```
 
-runs what CI runs, in two lanes side by side. The layout lane builds both revisions through detailed routing to GDS, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of the two revisions' macros and grid, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final revision. A rehearsal of `.ci/run` in a clean clone of commit e10e745 with an empty HOME passed in 22 minutes on this machine, with 5 threads and 5 sign-off jobs a lane. The final revision's coverage and mutants, and its scan, four-state and clock checks, run in `make signoff`.
+runs what CI runs, in two lanes side by side. The layout lane builds both revisions through detailed routing to GDS, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of the two revisions' macros and grid, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final revision. A rehearsal of `.ci/run` in a clean clone of commit 074c03f with an empty HOME passed in 20 minutes on this machine, with 5 threads and 5 sign-off jobs a lane. The final revision's coverage and mutants, and its scan, four-state and clock checks, run in `make signoff`.
 
 - `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan).
 - `make signoff` rebuilds both revisions from committed files, runs the whole sign-off on each with `--record`, and the project's own checks on each.
