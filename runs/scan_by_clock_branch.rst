@@ -200,6 +200,40 @@ stage after repair and after the repair on global routes.
      - 515,544
      - 525,080
 
+Hold repair works on the four scenes together, so its buffers are counted by
+the pins they lead to, not by mode. By mode and corner, the endpoints under
+the 5 ps margin before repair at the tree stage were (scan data, flop data
+and SRAM pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - base 1.0
+     - base 1.1
+     - final 1.1
+   * - func SS
+     - 493 / 51 / 0
+     - 0 / 51 / 0
+     - 0 / 40 / 0
+   * - func FF
+     - 732 / 85 / 70
+     - 1 / 80 / 78
+     - 0 / 110 / 52
+   * - shift SS
+     - 493 / 51 / 0
+     - 7 / 51 / 0
+     - 7 / 40 / 0
+   * - shift FF
+     - 734 / 85 / 70
+     - 7 / 80 / 78
+     - 5 / 110 / 52
+
+A step's hold check on the scan data pin is the same in both modes, so it
+counts in the functional scenes too. The chain heads, from the scan-in ports,
+are timed in shift mode only. The final revision's 1.0 database from before
+repair was not kept, so its column is missing.
+
 In release 1.0, 111 (base) and 37 (final) of the buffers in front of scan
 data pins led to other logic too. The hold buffers in front of scan data
 pins that remain are the chain heads
