@@ -357,6 +357,10 @@ Hold buffers fell by 3,034 in the base and 3,473 in the final revision, and
 shift-mode hold at FF rose to +5.8 and +6.2 ps. Setup moved by -0.3 ps in the
 base and +1.3 ps in the final revision, and functional hold improved in both.
 
+The sample-bus inputs, the final revision's worst setup paths, carry 116 hold
+buffers on its 34 ports against 118 in release 1.0 (base 107 against 110),
+and their worst setup slack at SS rose from +8.6 to +9.9 ps.
+
 Placed cells fell by 2,160 and 2,599, less than the hold buffers. In release
 1.0 a hold buffer in front of a scan data pin also kept that pin's wire off
 its flop's output net. Without it, the setup repair at the tree stage put 412
