@@ -12,6 +12,9 @@ endef
 # Repair on extracted wires after detailed routing, with laypnr's own command.
 export ROUTE_REPAIR_SCRIPT := tools/route_repair.tcl
 
+# Opens and unrouted pieces on the routed database, by laypnr's own check.
+export WIRING_CHECK_SCRIPT := tools/wiring_check.tcl
+
 # CHECKS
 # $(1) is a layout database and $(2) the netlist written from it.
 define write_netlist
