@@ -16,10 +16,10 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, check, item):
+def listed(keys, design, check, item):
     for key in keys:
         parts = key.split(":")
-        if len(parts) < 2 or parts[0] not in ("cde_slice", "*") or parts[1] != check:
+        if len(parts) < 2 or parts[0] not in (design, "*") or parts[1] != check:
             continue
         if len(parts) == 2 or re.fullmatch(re.escape(parts[2]).replace(r"\*", ".*"), item):
             return True
@@ -29,13 +29,17 @@ def listed(keys, check, item):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("logs", nargs="+")
+    parser.add_argument("--design", default="cde_slice", help="the design's name in the pending keys")
+    parser.add_argument("logs", nargs="+", help="stage logs and the routed stages' wiring reports")
     arguments = parser.parse_args()
     keys = pending_keys(arguments.pending)
     failures = []
 
     def judge(what, value, check, item):
-        state = "met" if value >= 0 else ("listed in pending" if listed(keys, check, item) else "NOT LISTED")
+        if value >= 0:
+            state = "met"
+        else:
+            state = "listed in pending" if listed(keys, arguments.design, check, item) else "NOT LISTED"
         print(f"  {what}: {value} ({state})")
         if state == "NOT LISTED":
             failures.append(f"{what} {value} is negative and {check}:{item} is not in {arguments.pending}")
@@ -76,7 +80,7 @@ def main():
         for value in re.findall(r"check_drc: (\d+) violations", text)[-1:]:
             judge("router rule markers", -int(value) if int(value) else 0, "routing", "rules/*")
             judged += 1
-        for value in re.findall(r"check_wiring: (\d+) faults", text)[-1:]:
+        for value in re.findall(r"^wiring: (\d+) faults$", text, re.M)[-1:]:
             judge("open or unrouted wiring faults", -int(value) if int(value) else 0, "routing", "opens")
             judged += 1
 

@@ -268,7 +268,8 @@ for {set round 0} {$round < $metal_hold_rounds} {incr round} {
 }
 
 drt::check_drc -output_file $build/reports/metal_check.rpt
-check_wiring
+set wiring_report $build/reports/metal_wiring.rpt
+source $::env(WIRING_CHECK_SCRIPT)
 
 # FINAL VIEWS
 save_checkpoint 8_final

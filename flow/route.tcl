@@ -47,7 +47,8 @@ foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
 drt::check_drc -output_file $build/reports/route_check.rpt
-check_wiring
+set wiring_report $build/reports/route_wiring.rpt
+source $::env(WIRING_CHECK_SCRIPT)
 
 save_checkpoint 7_route
 

@@ -50,7 +50,8 @@ test-function:
 test-flow: gds
 	$(MAKE) check-floorplan
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
-	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log
+	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log \
+	    $(BUILD_DIR)/reports/route_wiring.rpt
 
 # PROJECT CHECKS
 # Scan shift through every chain, four-state outputs after reset, and equivalence of the synthesized and the last
@@ -107,7 +108,8 @@ test-final-layout: final
 	$(FINAL_MAKE) check-floorplan
 	signoff run signoff/$(FINAL_DESIGN).toml --early $(FINAL_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/final_early
-	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log
+	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log \
+	    $(FINAL_DIR)/reports/route_wiring.rpt
 	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
 	$(FINAL_MAKE) equiv-final
 
@@ -121,7 +123,7 @@ test-final-function: final-source
 .PHONY: test-metal-layout test-metal-function
 test-metal-layout: metal-layout
 	$(METAL_MAKE) check-chains
-	python3 checks/flow_gate.py $(METAL_DIR)/logs/8_final.log
+	python3 checks/flow_gate.py $(METAL_DIR)/logs/8_final.log $(METAL_DIR)/reports/metal_wiring.rpt
 	python3 checks/same_grid.py $(FINAL_DIR)/8_final.def $(METAL_DIR)/8_final.def
 
 test-metal-function: metal-source
@@ -137,12 +139,14 @@ SIGNOFF_FULL_JOBS ?= 4
 signoff: gds final metal
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(MAKE) check-floorplan test-checks
-	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log
+	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log \
+	    $(BUILD_DIR)/reports/route_wiring.rpt
 	signoff run signoff/$(FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(FINAL_MAKE) check-floorplan test-checks
-	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log
+	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log \
+	    $(FINAL_DIR)/reports/route_wiring.rpt
 	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
 	signoff run signoff/$(METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(METAL_MAKE) check-chains test-checks
-	python3 checks/flow_gate.py $(METAL_DIR)/logs/8_final.log
+	python3 checks/flow_gate.py $(METAL_DIR)/logs/8_final.log $(METAL_DIR)/reports/metal_wiring.rpt
 	python3 checks/same_grid.py $(FINAL_DIR)/8_final.def $(METAL_DIR)/8_final.def
