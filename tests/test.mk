@@ -131,12 +131,16 @@ test-metal-function: metal-source
 	sh $(METAL_SOURCE)/tests/unit/run_infrastructure.sh
 
 # SIGN-OFF
-# The whole sign-off of the three revisions: the layouts to GDS from committed files, the sign-off command in full
-# on each, then the project's own checks. It needs up to about 36 GB and two hours, so it stays out of CI.
+# The whole sign-off of the three revisions: the layouts to GDS from committed files, the comparison of the rebuilt
+# layouts with release 1.2, the sign-off command in full on each, then the project's own checks. It needs up to
+# about 36 GB and two hours, so it stays out of CI.
 SIGNOFF_FULL_JOBS ?= 4
+RELEASED_LAYOUTS := runs/release_1.2_layouts.txt
 
 .PHONY: signoff
 signoff: gds final metal
+	python3 checks/layout_digest.py check $(RELEASED_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
+	    $(FINAL_DESIGN)=$(FINAL_DIR)/8_final.def $(METAL_DESIGN)=$(METAL_DIR)/8_final.def
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log \
