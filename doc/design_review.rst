@@ -420,3 +420,154 @@ The faults it showed are below.
        their wire take 132 ps, not 120 ps.
      - Figures corrected.
      - none; arithmetic only
+
+
+Three-engine slice
+------------------
+
+The derivative ``cde_slice3`` was reviewed in two steps. A first review of
+its approach, by a reviewer with only the requirements, the plan and the
+locked limits, found S3-1 to S3-4, and the approach was fixed before the
+plan's section "Three-engine slice" was written. A second reviewer, who had
+no part in the section and read only the requirements, the plan and the
+interface specification, then worked concrete cases through the section and
+the interface specification's section of the same name before the floorplan
+script was committed. The trial floorplans that sized the outline had run
+before that review. Pin pitches and spans on each edge, the fill shares and
+channels of the band plan, the outline and aspect ratio, the spare counts,
+the current estimate, the chain lengths and shift time, the trunk growth,
+the rates and the ``ID`` value were recomputed and found sound. The faults
+it showed are S3-5 to S3-13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - S3-1
+     - serious
+     - At three lanes ``smp_valid`` and ``smp_start`` land on the tracks of
+       ``smp_data[23]`` and ``smp_data[24]``. Lane 1 is centred on the
+       middle of the west edge, and the released floorplan script put valid
+       and start at the middle of the edge, one pitch apart, exactly where
+       lane 1's eighth and ninth pins sit, for any core height. The pin
+       placer then moved them one 0.048 um track away, so their shapes
+       overlapped their neighbours'.
+     - Valid and start go in the middle of lane 1's group, 18 pins at 1.44
+       um, when the number of lanes is odd. The floorplan check fails when
+       two pins on one edge lie closer than the smallest planned pitch.
+     - the floorplan check on the derivative's placed DEF; seen to fail on
+       a floorplan made with the released script (run slice3-0)
+   * - S3-2
+     - moderate
+     - The cells ceiling was first written as twice a planned 125,000
+       placed instances, which is neither the requirements' estimate nor the
+       measured 130,064.
+     - Twice the requirements' estimate of about 82,000 placed instances,
+       164,000, as for the slice.
+     - ``signoff validate`` on the limits, and the design and size checks
+       of the derivative's sign-off
+   * - S3-3
+     - moderate
+     - The clock-stop rule counted a block out at its output FIFO write. At
+       three engines the output unit reads engine 2's words up to 288 beats
+       after that engine's last FIFO write, after the engine could have
+       stopped. The released RTL counts out at the read, but the fault that
+       would catch a regression had been dropped at two engines, where it
+       cannot fail.
+     - The rule counts out at the read. The fault that moves the count to
+       the FIFO write returns in the derivative's configuration.
+     - the derivative's faults check: the fault fails the workload run
+       (block 59, beat 58 wrong)
+   * - S3-4
+     - moderate
+     - Editing shared stage scripts for three engines would rebuild the base
+       and final revisions from changed scripts, and nothing compared cell
+       placement or routing with release 1.2, while the final revision's
+       base layers are on mask under the metal revision.
+     - The derivative gets its own settings. The base, final and metal
+       routed DEFs rebuilt after the change are shown equal to release
+       1.2's, and ``make signoff`` compares each rebuild with a committed
+       digest.
+     - ``checks/layout_digest.py`` in ``make signoff``; seen to fail on a
+       cell moved by one site
+   * - S3-5
+     - serious
+     - One whole sign-off is not shown to fit the machine. The derivative
+       has 117,263 synthesized and about 132,000 placed cells, above the
+       110,000 of the requirements and the 113,000 that the machine's guide
+       fits with 4 jobs; scaled from 36 GB at 90,000 cells it needs about
+       47 GB. signoff-2 finished at this size, but its memory was not
+       recorded.
+     - The plan states the conflict and the one measured case. The whole
+       sign-off runs alone on the machine with the free memory logged, and
+       the record gives the lowest figure. If it cannot finish, the run is
+       recorded and hardening ``cde_engine`` becomes a job of its own.
+     - the derivative's whole sign-off (run signoff-12) with its memory log
+   * - S3-6
+     - moderate
+     - The feed points start 10 um above the south edge, 20 um apart, so the
+       last of 9 lies 11.44 um below the north end of a 181.44 um strap
+       (16.88 um in the two-engine slice), against the integration notes'
+       10 um. The M9 drop at that end is 1.31 times the plan's figure.
+     - The plan states the end stretch and its M9 share. The model stays on
+       the safe side of a chip grid that meets the integration notes, so the
+       points are kept as derived for the slice.
+     - the ir check of the derivative's sign-off
+   * - S3-7
+     - moderate
+     - The 4.2 mV layer total is the figure at 0.7 V; at the stated 6.35
+       uA/um² it is 4.6 mV, and 5.1 mV with the end stretch of S3-6.
+     - Figures restated at 0.63 V.
+     - none; arithmetic only
+   * - S3-8
+     - moderate
+     - ``smp_valid`` drives first flops in all three lanes, about 60 um each
+       way along the edge, 21 to 27 fF of wire. With an ``x1`` driver that
+       takes most of the 213 ps budget, and repair could split the net.
+     - The plan gives the load and leaves the input buffer to repair, which
+       times the path at SS with the 433 ps input delay. The sign-off timing
+       check judges the routed path.
+     - the sign-off slack check of the derivative, path from ``smp_valid``
+   * - S3-9
+     - moderate
+     - The section said the settings differ only in the outline and the
+       scripts run as they are, which read as no spare cells, 58.3% instead
+       of 59.0% and no clusters.
+     - The derivative's make call turns on the spare step, as the final
+       revision's does, and the plan says so.
+     - the spare lines of the derivative's placement log
+   * - S3-10
+     - moderate
+     - The latency bound of 6 frames plus a step for a block that completed
+       "just after a frame boundary" cannot be judged at the ports, since the
+       frame phase is internal, so the bench's 1,871 cycles could be read
+       against 1,920 or 2,240.
+     - One bound that includes the step, 2240 cycles in any traffic, and
+       1920 at full rate, for each block of a group.
+     - the bench's latency check (7 frames in every run, 6 in the workload
+       run)
+   * - S3-11
+     - minor
+     - ``BLOCK_COUNT`` in "groups of three blocks" reads as either 10 or 30
+       after ten groups.
+     - One count for each accepted group of three blocks.
+     - the bench's register checks of ``BLOCK_COUNT``
+   * - S3-12
+     - minor
+     - 18,672 um² of expected cells and 228 um² of spares make 18,900 um²,
+       not the 18,886 um² used, and the 2,188 um² gap between rows less
+       halos and the placeable area has no stated source.
+     - The table gives the placed figure and the expected one apart, and
+       the mouth blockages (66, 2,393 um²).
+     - the floorplan check's utilization line
+   * - S3-13
+     - minor
+     - No south pin pitch is planned, so the floorplan check's smallest
+       planned pitch is undefined there.
+     - 1.152 um, with the group spans.
+     - the floorplan check's pin spacing

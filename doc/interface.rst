@@ -449,3 +449,73 @@ among them, so each SRAM is clocked with whatever its control flops hold.
 Every SRAM's contents, the coefficients among them, must be taken as lost
 after scan shift. After scan the slice must be reset with both resets and its
 coefficients loaded again before samples are sent.
+
+Three-engine slice
+------------------
+
+``cde_slice3`` is the slice with ``NUM_ENGINES`` = 3 and the base
+revision's function. Everything in this note holds for it, with ``NUM_ENGINES``
+= 3, except as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cde_slice`` (all revisions)
+     - ``cde_slice3``
+   * - top module and library cell
+     - ``cde_slice``
+     - ``cde_slice3``
+   * - ``smp_data``
+     - 32 bits, lanes 0 and 1
+     - 48 bits, lanes 0 to 2, lane k at ``[16k+15:16k]``
+   * - engines and SRAMs
+     - 2 and 24
+     - 3 and 36
+   * - block ``b`` of the distributor's stream
+     - on lane ``b mod 2``, to engine ``b mod 2``
+     - on lane ``b mod 3``, to engine ``b mod 3``
+   * - new samples in and samples out per cycle at full rate
+     - 1.5 and 1.2
+     - 2.25 and 1.8
+   * - output beats per 320 cycles at full rate
+     - 192
+     - 288
+   * - ``ID``
+     - 0x0CDE0002 (metal revision 0x0CDE0102)
+     - 0x0CDE0003
+   * - ``BLOCK_COUNT``
+     - one for each accepted group of two blocks
+     - one for each accepted group of three blocks
+   * - ``out_side``
+     - zero in the base revision, the estimator in the final and metal
+       revisions
+     - zero
+   * - ``STATUS`` bit 1
+     - sticky in the metal revision
+     - follows the engines, as in the base revision
+
+The three lanes carry one group of three blocks that start together on the
+same beat with ``smp_start``, and the framing rules apply to the group as
+they do to a pair. The output bus carries the blocks of each group in lane
+order: lane 0's block, then lane 1's, then lane 2's, 96 beats each. The
+output unit turns from engine to engine only after a whole block, so lane
+2's block follows lane 1's last beat. Engine 2's words can therefore be read
+up to 288 beats after its last output FIFO write, and an engine's clocks
+stop only once its last block has been read out.
+
+The latency from the last beat of an input block to the first output beat of
+its block is at most 2240 cycles (7 frames) in any traffic, which includes
+the one-frame step for a block that completed just after a frame boundary,
+and at most 1920 cycles (6 frames) at full rate with back-to-back blocks.
+These are the bounds of the two-engine slice, and they hold for each of the
+three blocks of a group, lane 2's included. The bench's twelve runs
+measured up to 1,553 cycles at full rate and up to 1,871 cycles with gaps
+in the sample stream. ``STATUS`` bits 0 and
+2 read zero within three frames of the last output beat once no block is in
+flight or waiting, the last output beat being lane 2's.
+
+A coefficient write lands in all three engines before it is acknowledged,
+within 8 cycles in a running frame and within 2 when the engines are idle,
+as in the two-engine slice. The register map, the handshake, the resets and
+scan shift are the base revision's.

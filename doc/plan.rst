@@ -1489,3 +1489,250 @@ both registers, which gain an ``OR2x2`` and its wire, and the tapped nets,
 which gain a pin and a stub. The stage writes the database, DEF, netlist and
 GDS like the final stage. Equivalence is judged against the patched RTL
 resynthesized with the base's script.
+
+Three-engine slice
+------------------
+
+The chip in the requirements builds its equalizer from 64 slices, 32 per
+polarization, each with three engines and 36 SRAMs. The released slice has
+two engines by the sizing rule and serves a 96-slice chip. ``cde_slice3`` is
+the slice at its planned size for the 64-slice chip, laid out as a derivative
+in an outline of its own. It takes 2.25 new samples and sends 1.8 per cycle.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+* ``make slice3`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+  ``design.json`` into ``build/cde_slice3/source`` and applies
+  ``derivative/cde_slice3.patch`` (``NUM_ENGINES`` = 3, the top module
+  renamed ``cde_slice3`` in ``rtl/cde_slice3.sv``, the file list) and
+  ``derivative/cde_slice3_bench.patch`` (engine count and top name in the
+  bench, the four-state bench and the scan shift bench). The twelve runs of
+  the bench and their checks stay as they are. The function is the base
+  revision's, with ``out_side`` tied to zero.
+* The top module and the library cell are ``cde_slice3``, so a library that
+  holds both slices cannot mix them up. Clocks, modes, ports and their
+  prefixes are the slice's. The constraints are the slice's, in files of the
+  derivative's name.
+* The derivative has its own settings, ``flow/cde_slice3_settings.tcl``,
+  which the stage scripts read in place of ``flow/settings.tcl``. Only the
+  outline differs. Its make call turns on the spare step of the placement
+  stage, as the final revision's does.
+* The released stage scripts then run as they are: floorplan, scan swap,
+  grid, placement with spare cells, clock tree with the chains stitched by
+  clock branch, routing, fill and GDS. They find the macros, bands, pins and
+  registers by query.
+* The released revisions' sources, settings and layouts stay as they are,
+  since the final revision's base layers are on mask under the metal
+  revision. Two shared scripts change for the derivative: the floorplan
+  script places ``smp_valid`` and ``smp_start`` inside the middle lane when
+  the number of lanes is odd, and every script reads its settings from the
+  file that make names. The routed DEFs of the base, final and metal
+  revisions rebuilt after these changes must equal release 1.2's in pins,
+  components, supply and signal nets. ``checks/layout_digest.py`` compares
+  each rebuild in ``make signoff`` with ``runs/release_1.2_layouts.txt``,
+  which it wrote from release 1.2's DEFs.
+
+Outline
+~~~~~~~
+
+The outline is set from the derivative's own netlist for 59% by the plan's
+definition, with the spare cells counted, and about 1.5:1. The floorplan
+stage prints the expected figure from the netlist and the scan twins, and
+the spare clusters then follow from the placed flops.
+
+.. list-table:: Outline from the three-engine netlist
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells
+     - 117,263, 24,210 registers
+   * - standard cells after the scan swap, expected from the netlist
+     - 18,672 um² (16,907 um² and 1,765 um² of scan)
+   * - spare cells, 101 clusters of 19
+     - 1,919 cells, 228 um²
+   * - standard cells as placed, before repair, spares in
+     - 18,886 um²
+   * - macros, 36 of them
+     - 10,302 um²
+   * - channel-mouth blockages, 2 um deep at both ends of each channel
+     - 66, 2,393 um² (798 um² a band)
+   * - placeable area, rows less macros, halos and channel-mouth blockages
+     - 32,006 um²
+   * - utilization, plan's definition, spares in
+     - 59.0% (18,886 um² over 32,006 um²)
+   * - sites and rows
+     - 5,055 sites of 0.054 um, 672 rows of 0.27 um, 224 rows per band
+   * - core
+     - 272.97 x 181.44 um (49,527 um², 1.50:1)
+   * - die, 1.08 um margin on each side
+     - 275.13 x 183.60 um (50,514 um²)
+
+The placed figure is 14 um² under the expected cells and spares, because
+the placement stage removes constant drivers that the expected figure still
+counts. The first three-engine layout of release 1.0 (signoff-2) had a core
+of 272.16 x 181.44 um at 58.5% without spares. The derivative's core is 0.81
+um wider for the spares at the same height. The mouth blockages are larger
+than the two-engine slice's (787 um² in all) because the fill gaps are
+wider.
+
+Arrangement
+~~~~~~~~~~~
+
+* Three horizontal engine bands of 60.48 um, engine 0 at the south. Each
+  band holds its engine's 12 SRAMs in the band plan of the two-engine slice,
+  in the same order and orientations.
+* The macros take 104.12 um of each band's width and the fixed spaces 86 um,
+  so each share of the rest is 16.57 um. The gap west of the coefficient RAM
+  is 49.7 um and the gap before the output FIFO 33.1 um, against 17.8 and
+  11.9 um in the two-engine slice, which leaves the multiply and the IFFT's
+  last stages room beside their macros.
+* The macros hang from the top of their band, so the tallest (42 um) leave a
+  south channel of 18.5 um in each band, against 31.4 um in the two-engine
+  slice. The transform logic and the east-west wiring of the engine run in
+  that channel and in the wider gaps between the columns.
+* The input unit lies along the west edge, the output unit along the east
+  edge and the register port at the east end of the south edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - placement
+   * - west
+     - M4
+     - ``smp_data[47:0]``, ``smp_valid``, ``smp_start``
+     - lane k centred on band k at 1.44 um; lane 1 holds ``smp_data[23:16]``,
+       ``smp_valid``, ``smp_start``, ``smp_data[31:24]`` (18 pins)
+   * - east
+     - M4
+     - ``out_data``, ``out_valid``, ``out_start``, ``out_side``
+     - 66 pins at 1.152 um, centred on the edge
+   * - south
+     - M5
+     - as the two-engine slice
+     - 1.152 um; ``rst_n``, ``clk``, ``reg_clk`` and ``reg_rst_n`` at 2.304
+       um in the middle, the 81 pins of the register port and chain 15 at the
+       east end (92.2 um), the other 31 scan pins west of the middle
+
+With three bands the middle of the west edge is the centre of lane 1, so the
+released rule, which put ``smp_valid`` and ``smp_start`` at the middle of
+the edge, would put them on the tracks of ``smp_data[23]`` and
+``smp_data[24]``. They go in the middle of lane 1's group instead.
+
+``smp_valid`` goes to four first flops, one for the framing logic and a
+copy in each lane's registers, so the pin reaches lanes 0 and 2 about 60 um away in both
+directions, about 143 um of wire in all. At 0.02 to 0.046 kOhm/um and 0.15
+to 0.19 fF/um that is 21 to 27 fF and 8 to 22 ps of wire delay on each
+branch. An ``x1`` driver would take most of the 213 ps budget with that
+load, so the input buffer and its sizing are left to the repair of the
+placed design, which times the path at SS with the 433 ps input delay, and
+the sign-off timing check judges the routed path. ``smp_start`` has one
+first flop. The floorplan check fails when two pins on
+one edge lie closer than the smallest planned pitch, since the pin placer
+moves a pin that lands on a taken track to the next one. The derivative's
+pin order is ``doc/cde_slice3_pins.csv``, written from its routed DEF.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the slice's, with the same widths, pitches and feed points every
+20 um on each M9 strap from 10 um above the core's south edge, and the
+derivative's feed points are its own (``signoff/cde_slice3_feed_points.toml``,
+13 straps a net with 9 points each). The last point is 170 um up a 181.44 um
+core, so 11.44 um of strap at the north end is fed from one side only (16.88
+um in the two-engine slice). A chip grid that meets the integration notes,
+with points at most 10 um from each end, feeds that stretch better, so the
+model stays on the safe side there.
+
+.. list-table:: Current estimate
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core power, 4 W/mm² over 272.97 x 181.44 um
+     - about 198 mW
+   * - of which 36 SRAMs at 2 mW
+     - 72 mW (estimate)
+   * - current per rail at 0.63 V
+     - 314 mA
+   * - current density at 0.63 V
+     - 6.35 uA/um², as in the two-engine slice
+
+The drop of each strap layer depends on the current density, the strap
+pitch and the feed spacing, which are all unchanged. At 0.63 V (``J`` = 6.35
+uA/um²) the layers add up to 4.6 mV (0.73%), and the 11.44 um end stretch
+raises the M9 share by a factor of ``(2 x 11.44 / 20)²`` = 1.31, to about
+5.1 mV (0.81%) in all. The plan's 4.2 mV above is the figure at 0.7 V. The SRAM hot spots are
+the same macros at the same 2 mW. The two-engine final revision read 1.99%
+at sign-off on the workload's activity (signoff-10), so the derivative is
+expected near 2% against the 2.5% limit. The flow's own analysis on the
+placed database reads 1.19% on VDD and 1.03% on VSS with its default
+activity.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge. The farthest register corner
+is about 137 um west and 182 um north of it, against 111 and 147 um in the
+two-engine slice, so the trunk grows by about 60 um and the insertion by
+about one tree level (30 ps at SS). The registers at the ports keep their
+own leaf buffers, chosen by the tree stage so that each group's worst
+register lands nearest the mean arrival of all ``clk`` registers. The rule
+is 5% of the period, 33.3 ps, at every corner. The sample-bus registers of
+three lanes span about 150 um of the west edge, so they take more groups
+than in the two-engine slice, each within 20 um of height.
+
+Scan chains
+~~~~~~~~~~~
+
+The 16 scan pins stay. Chain 15 takes the 122 ``reg_clk`` registers, as in
+the slice, and the other 24,088 flops form 15 chains of 1,605 or 1,606 on
+``clk``, ordered by clock branch as in the slice, with a lockup latch where
+a step's hold slack stays negative (2 in the first layout). At 100 MHz one
+load takes 16.1 us. Unused spare flops, whose clock is tied, are on no
+chain.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is a layout for mask, so it carries spare cells with the
+final revision's reach (25 um from every flop to a cluster) and mix (19
+cells a cluster). The squares of 25 um give 88 clusters, the register port,
+the output unit and each engine's block control one each, and cover
+clusters for flops that a moved cluster left beyond the reach 8 more: 101
+clusters, 1,919 cells, 228 um² (1.2% of the cell area), with every flop
+within 24.9 um.
+
+Run time and memory
+~~~~~~~~~~~~~~~~~~~
+
+The layout stages ran flat at release 1.2 in about 6 minutes for the
+two-engine slice at 8 threads, and the three-engine layout is expected to
+take about 1.5 times as long. The requirements put one whole sign-off run on
+this machine at about 110,000 synthesized cells in one level, and the
+machine's guide gives about 36 GB at 90,000 cells, with 113,000 fitted at 4
+jobs. The derivative has 117,263 synthesized cells and about 132,000 placed,
+above both. The one measured case is release 1.0's three engines (117,058
+synthesized and 130,064 placed cells), whose whole sign-off finished in 47
+minutes at 6 jobs (signoff-2), but its memory was not recorded. The
+derivative's whole sign-off therefore runs alone on the machine (47 GB),
+with the machine's free memory logged through the run, and the record gives
+the lowest figure. If it cannot finish, the run is recorded and hardening
+``cde_engine`` (one master, three instances) becomes a job of its own, with
+the drop limit shared between the levels and flat timing across them. The
+design is never reduced.
+
+Targets
+~~~~~~~
+
+Every target of the requirements holds for the derivative in every mode and
+corner, as for the slice, with the locked throughput goals of 2250 new
+samples in and 1800 out per 1000 cycles, 36 SRAMs and utilization 59% by the
+plan's definition with the spares in.
