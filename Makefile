@@ -27,8 +27,9 @@ NETLIST := $(BUILD_DIR)/synth.v
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
+SETTINGS ?= flow/settings.tcl
 
-export DESIGN BUILD_DIR THREADS PLATFORM_DIR RTL_FILES CELL_LEFS DONT_USE NETLIST SRAM_MASTERS CELL_GDS GDS_ALLOW_EMPTY
+export DESIGN BUILD_DIR THREADS SETTINGS PLATFORM_DIR RTL_FILES CELL_LEFS DONT_USE NETLIST SRAM_MASTERS CELL_GDS GDS_ALLOW_EMPTY
 export LIBERTY_SLOW = $(CELL_LIBS) $(SRAM_VIEWS)
 export LIBERTY_FAST = $(CELL_LIBS_FAST) $(SRAM_VIEWS)
 
@@ -48,7 +49,7 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) constraints/$(DESIGN)_func.sdc tools/synth.tc
 	$(run_synthesis)
 
 # LAYOUT
-STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/$(DESIGN)_func.sdc
+STAGE_INPUTS := $(SETTINGS) flow/setup.tcl constraints/$(DESIGN)_func.sdc
 
 # The final revision's floorplan stage takes the base revision's floorplan instead.
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
@@ -75,7 +76,7 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch
 	$(call run_layout,4_place,flow/place.tcl)
 
 # Stages behind the tree time both modes at the slow and fast corners.
-CORNER_INPUTS := flow/settings.tcl flow/corners.tcl flow/timing_reports.tcl constraints/$(DESIGN)_func.sdc \
+CORNER_INPUTS := $(SETTINGS) flow/corners.tcl flow/timing_reports.tcl constraints/$(DESIGN)_func.sdc \
     constraints/$(DESIGN)_shift.sdc
 
 cts: $(BUILD_DIR)/5_cts.odb
@@ -113,7 +114,7 @@ SIGNOFF_DROP := build/signoff/$(notdir $(BUILD_DIR))/ir
 handoff: handoff-views final-handoff-views metal-handoff-views
 
 handoff-views: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl \
-    flow/pin_order.py flow/settings.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+    flow/pin_order.py $(SETTINGS) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	for corner in slow fast; do for mode in func shift; do \
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(call run_layout,handoff_$${corner}_$$mode,flow/handoff.tcl) || exit 1; \
@@ -133,9 +134,10 @@ ir: $(BUILD_DIR)/4_place.odb flow/ir.tcl
 
 # FEED POINTS
 # The sign-off command's power sources are the feed points that the drop analysis places on the M9 straps.
+FEED_POINTS ?= signoff/feed_points.toml
 feed-points: $(BUILD_DIR)/4_place.odb flow/ir.tcl flow/feed_points.py
 	IR_STAGE=4_place $(call run_layout,ir,flow/ir.tcl)
-	python3 flow/feed_points.py $(BUILD_DIR)/reports signoff/feed_points.toml
+	python3 flow/feed_points.py $(BUILD_DIR)/reports $(FEED_POINTS)
 
 # CHECKS
 early: $(BUILD_DIR)/4_place.odb
@@ -153,11 +155,12 @@ check-chains: $(BUILD_DIR)/8_final.odb
 pin-order: $(BUILD_DIR)/8_final.odb flow/pin_order.py
 	$(PYTHON_EXE) flow/pin_order.py build/$(DESIGN)/8_final.def doc/$(DESIGN)_pins.csv
 
-image: doc/images/placement.png
-doc/images/placement.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
+IMAGE ?= doc/images/placement.png
+image: $(IMAGE)
+$(IMAGE): $(BUILD_DIR)/4_place.odb flow/image.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl
-	magick $(BUILD_DIR)/placement_full.png -resize 800x -colors 32 doc/images/placement.png
+	magick $(BUILD_DIR)/placement_full.png -resize 800x -colors 32 $(IMAGE)
 
 # The final revision's spare clusters over its flops and macros, as placed.
 .PHONY: spare-image
@@ -229,7 +232,37 @@ metal: metal-layout
 metal-%: metal-source
 	$(METAL_MAKE) $*
 
+# THREE-ENGINE SLICE
+# The derivative for the 64-slice chip. The frozen RTL and bench are copied and patched to three engines and the
+# top name cde_slice3, and the copy is laid out by the base's stages with settings of its own, in an outline of its
+# own, with spare cells as in the final revision.
+SLICE3_DESIGN := cde_slice3
+SLICE3_DIR := build/$(SLICE3_DESIGN)
+SLICE3_SOURCE := $(SLICE3_DIR)/source
+SLICE3_PATCHES := derivative/cde_slice3.patch derivative/cde_slice3_bench.patch
+SLICE3_MAKE = $(MAKE) DESIGN=$(SLICE3_DESIGN) BUILD_DIR=$(SLICE3_DIR) SETTINGS=flow/cde_slice3_settings.tcl \
+    PLACE_INPUTS=flow/spares.tcl SPARE_CELLS=1 TEST_ROOT=$(SLICE3_SOURCE) FEED_POINTS=signoff/cde_slice3_feed_points.toml \
+    IMAGE=doc/images/cde_slice3_placement.png \
+    RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(SLICE3_SOURCE)/design.json'))['files']))")"
+
+.PHONY: slice3-source slice3 slice3-%
+slice3-source: $(SLICE3_SOURCE)/design.json
+$(SLICE3_SOURCE)/design.json: $(SLICE3_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tests/unit/* model/*.py) \
+    tests/scan/scan_tb.sv tests/xcheck/xcheck_tb.sv
+	rm -rf $(SLICE3_SOURCE)
+	mkdir -p $(SLICE3_SOURCE)
+	cp -r rtl tb model tests design.json $(SLICE3_SOURCE)/
+	for patch in $(SLICE3_PATCHES); do patch -s -p1 -d $(SLICE3_SOURCE) < $$patch || exit 1; done
+	python3 flow/final_design.py $(SLICE3_SOURCE)
+
+slice3: slice3-source
+	$(SLICE3_MAKE) gds
+
+# Any stage or check of the three-engine slice, such as slice3-place or slice3-check-floorplan.
+slice3-%: slice3-source
+	$(SLICE3_MAKE) $*
+
 clean:
-	rm -rf $(BUILD_DIR) $(FINAL_DIR) $(METAL_DIR)
+	rm -rf $(BUILD_DIR) $(FINAL_DIR) $(METAL_DIR) $(SLICE3_DIR)
 
 include tests/test.mk

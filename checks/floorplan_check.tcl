@@ -1,5 +1,5 @@
 set platform $::env(PLATFORM_DIR)
-source flow/settings.tcl
+source $::env(SETTINGS)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
@@ -151,6 +151,7 @@ set middle_y [expr {([lindex $core 1] + [lindex $core 3]) / 2.0}]
 set window [ord::microns_to_dbu $clock_pin_window]
 set east_low {}
 set east_high {}
+set tracks {}
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {[$port getNet] ne "NULL" && [[$port getNet] getSigType] in {POWER GROUND}} continue
@@ -174,6 +175,7 @@ foreach port [$block getBTerms] {
     } else {
         set side north
     }
+    dict lappend tracks $side [list [expr {$side in {west east} ? $y : $x}] $name]
     switch -regexp -matchvar match $name {
         {^smp_data\[([0-9]+)\]$} {
             set lane [expr {[lindex $match 1] / 16}]
@@ -199,6 +201,18 @@ foreach port [$block getBTerms] {
         }
         default {
             fail "port $name has no side in the plan"
+        }
+    }
+}
+# The pin placer moves a pin that lands on a taken track to the next free one, so two pins nearer than the
+# smallest planned pitch were put on one track.
+set nearest [ord::microns_to_dbu [expr {min($pin_pitch_west, $pin_pitch_east, $pin_pitch_south) - 0.01}]]
+dict for {side pins} $tracks {
+    set pins [lsort -real -index 0 $pins]
+    foreach previous [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+        if {[lindex $next 0] - [lindex $previous 0] < $nearest} {
+            fail [format "ports %s and %s share a track on the %s edge (%.3f um apart)" [lindex $previous 1] \
+                [lindex $next 1] $side [um [expr {int([lindex $next 0] - [lindex $previous 0])}]]]
         }
     }
 }

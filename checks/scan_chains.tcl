@@ -1,5 +1,5 @@
 set platform $::env(PLATFORM_DIR)
-source flow/settings.tcl
+source $::env(SETTINGS)
 source flow/scan_trace.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $::env(CELL_LEFS) {

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source $::env(SETTINGS)
 read_db $::env(NETLIST_DB)
 
 # Taps and fill have no function and no model, so they stay out of the netlist.

@@ -190,14 +190,21 @@ set middle_x [expr {($core_left + $core_right) / 2}]
 set middle_y [expr {($core_bottom + $core_top) / 2}]
 
 # Lane k of the sample bus enters band k, so each input buffer's write path stays inside its engine. Valid and
-# start reach every lane, so they enter at the middle of the edge.
+# start reach every lane, so they enter at the middle of the edge. With an odd number of bands the middle lane
+# is centred there too, so they go in the middle of that lane's group instead of onto its tracks.
+set middle_lane [expr {[dict size $engines] % 2 ? [dict size $engines] / 2 : -1}]
 foreach engine [lsort -integer [dict keys $engines]] {
     set names [bus smp_data [expr {16 * $engine}] [expr {16 * $engine + 15}]]
+    if {$engine == $middle_lane} {
+        set names [concat [lrange $names 0 7] smp_valid smp_start [lrange $names 8 end]]
+    }
     set centre [expr {$core_bottom + ($engine + 0.5) * $band_height}]
-    set start [expr {$centre - 7.5 * $pin_pitch_west}]
+    set start [expr {$centre - ([llength $names] - 1) * $pin_pitch_west / 2}]
     place_row $names $pin_layer_horizontal west $start $pin_pitch_west
 }
-place_row {smp_valid smp_start} $pin_layer_horizontal west [expr {$middle_y - 0.5 * $pin_pitch_west}] $pin_pitch_west
+if {$middle_lane < 0} {
+    place_row {smp_valid smp_start} $pin_layer_horizontal west [expr {$middle_y - 0.5 * $pin_pitch_west}] $pin_pitch_west
+}
 
 set names [concat [bus out_data 0 39] out_valid out_start [bus out_side 0 23]]
 set start [expr {$middle_y - ([llength $names] - 1) * $pin_pitch_east / 2}]

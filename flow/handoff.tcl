@@ -4,7 +4,7 @@ set design $::env(DESIGN)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set handoff $build/handoff
-source [file join [file dirname [info script]] settings.tcl]
+source $::env(SETTINGS)
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 

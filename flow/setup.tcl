@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
-source [file join [file dirname [info script]] settings.tcl]
+source $::env(SETTINGS)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES

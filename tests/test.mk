@@ -1,18 +1,18 @@
 # TESTS
-# make test runs what CI runs, in two lanes side by side. The layout lane builds both revisions through detailed
-# routing and GDS, then runs the floorplan check, the early sign-off on each placed DEF, the gate, the comparison of
-# the two revisions' macros and grid, and the project's own checks. The logic lane runs the model, the unit benches
-# and the sign-off command's function checks of both revisions. THREADS and SIGNOFF_JOBS share the machine between
-# the lanes.
+# make test runs what CI runs, in three lanes side by side. The layout lane builds the slice's three revisions
+# through detailed routing and GDS, then runs the floorplan check, the early sign-off on each placed DEF, the gate,
+# the comparison of the revisions' macros and grid, and the project's own checks. The logic lane runs the model, the
+# unit benches and the sign-off command's function checks of the three revisions. The third lane does both for the
+# three-engine slice. THREADS and SIGNOFF_JOBS share the machine between the lanes.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test test-layout test-logic test-model test-unit test-function test-flow test-checks test-final \
-    test-final-layout test-final-function flows
+    test-final-layout test-final-function flows test-slice3
 
 test:
-	$(MAKE) final-source metal-source
-	$(MAKE) -j 2 test-layout test-logic
-	@echo "2 passed, 0 failed"
+	$(MAKE) final-source metal-source slice3-source
+	$(MAKE) -j 3 test-layout test-logic test-slice3
+	@echo "3 passed, 0 failed"
 
 test-layout:
 	$(MAKE) flows
@@ -59,7 +59,10 @@ test-flow: gds
 CHECK_DIR := $(BUILD_DIR)/checks
 PLACED_NETLIST := $(CHECK_DIR)/netlist/4_place.v
 NETLIST_FINAL ?= $(BUILD_DIR)/final.v
-XCHECK_FILES = tests/xcheck/xcheck_tb.sv $(RTL_FILES) tests/unit/sram_clock_gate_cell.v $(sort $(wildcard tb/models/*.v))
+# The three-engine slice runs the benches of its patched copy, named by TEST_ROOT.
+TEST_ROOT ?= .
+XCHECK_FILES = $(TEST_ROOT)/tests/xcheck/xcheck_tb.sv $(RTL_FILES) $(TEST_ROOT)/tests/unit/sram_clock_gate_cell.v \
+    $(sort $(wildcard $(TEST_ROOT)/tb/models/*.v))
 
 .PHONY: check-scan check-x equiv equiv-synth equiv-final check-clocks
 
@@ -73,8 +76,8 @@ $(PLACED_NETLIST): $(BUILD_DIR)/4_place.odb checks/write_netlist.tcl
 
 # The chains are read from the tree stage's log. The metal revision keeps the final revision's chains.
 STITCH_LOG ?= $(LOG_DIR)/5_cts.log
-check-scan: $(NETLIST_FINAL) tests/scan/prepare.py tests/scan/scan_tb.sv
-	python3 tests/scan/prepare.py $(NETLIST_FINAL) $(STITCH_LOG) $(CHECK_DIR)/scan
+check-scan: $(NETLIST_FINAL) $(TEST_ROOT)/tests/scan/prepare.py $(TEST_ROOT)/tests/scan/scan_tb.sv
+	python3 $(TEST_ROOT)/tests/scan/prepare.py $(NETLIST_FINAL) $(STITCH_LOG) $(CHECK_DIR)/scan
 	$(call simulate,scan_tb,-f $(CHECK_DIR)/scan/scan.f,$(CHECK_DIR)/scan/scan.log)
 	@grep -E '(PASS|FAIL) chain' $(CHECK_DIR)/scan/scan.log
 	@grep -qx '16 passed, 0 failed' $(CHECK_DIR)/scan/scan.log
@@ -130,15 +133,28 @@ test-metal-function: metal-source
 	signoff run signoff/$(METAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/metal_function
 	sh $(METAL_SOURCE)/tests/unit/run_infrastructure.sh
 
+# THREE-ENGINE SLICE
+# Its layout through detailed routing and GDS, the floorplan check, the early sign-off on its placed DEF, the gate,
+# the sign-off command's function checks and equivalence of its routed netlist.
+test-slice3: slice3
+	$(SLICE3_MAKE) check-floorplan
+	signoff run signoff/$(SLICE3_DESIGN).toml --early $(SLICE3_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/slice3_early
+	python3 checks/flow_gate.py --design $(SLICE3_DESIGN) $(SLICE3_DIR)/logs/4_place.log $(SLICE3_DIR)/logs/7_route.log \
+	    $(SLICE3_DIR)/logs/8_final.log $(SLICE3_DIR)/reports/route_wiring.rpt
+	signoff run signoff/$(SLICE3_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/slice3_function
+	$(SLICE3_MAKE) equiv-final
+
 # SIGN-OFF
-# The whole sign-off of the three revisions: the layouts to GDS from committed files, the comparison of the rebuilt
-# layouts with release 1.2, the sign-off command in full on each, then the project's own checks. It needs up to
-# about 36 GB and two hours, so it stays out of CI.
+# The whole sign-off of the slice's three revisions and the three-engine slice: the layouts to GDS from committed
+# files, the comparison of the rebuilt slice with release 1.2, the sign-off command in full on each, then the
+# project's own checks. It needs up to about 36 GB and three hours, so it stays out of CI.
 SIGNOFF_FULL_JOBS ?= 4
 RELEASED_LAYOUTS := runs/release_1.2_layouts.txt
 
 .PHONY: signoff
-signoff: gds final metal
+signoff: gds final metal slice3
 	python3 checks/layout_digest.py check $(RELEASED_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
 	    $(FINAL_DESIGN)=$(FINAL_DIR)/8_final.def $(METAL_DESIGN)=$(METAL_DIR)/8_final.def
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
@@ -154,3 +170,7 @@ signoff: gds final metal
 	$(METAL_MAKE) check-chains test-checks
 	python3 checks/flow_gate.py $(METAL_DIR)/logs/8_final.log $(METAL_DIR)/reports/metal_wiring.rpt
 	python3 checks/same_grid.py $(FINAL_DIR)/8_final.def $(METAL_DIR)/8_final.def
+	signoff run signoff/$(SLICE3_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+	$(SLICE3_MAKE) check-floorplan test-checks
+	python3 checks/flow_gate.py --design $(SLICE3_DESIGN) $(SLICE3_DIR)/logs/4_place.log $(SLICE3_DIR)/logs/7_route.log \
+	    $(SLICE3_DIR)/logs/8_final.log $(SLICE3_DIR)/reports/route_wiring.rpt
