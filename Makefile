@@ -111,7 +111,7 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 SIGNOFF_DROP := build/signoff/$(notdir $(BUILD_DIR))/ir
 .PHONY: handoff handoff-views
-handoff: handoff-views final-handoff-views metal-handoff-views
+handoff: handoff-views final-handoff-views metal-handoff-views slice3-handoff-views
 
 handoff-views: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl \
     flow/pin_order.py $(SETTINGS) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc

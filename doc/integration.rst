@@ -219,3 +219,55 @@ places, fill included, and changes in the metal and via layers only. Its
 Ten spare gates carry the change. Its timing models and reports are its own,
 and its sign-off compares its DEF with the final revision's, showing the base
 layers, pins, pin order and outline unchanged.
+
+Three-engine slice
+------------------
+
+``cde_slice3`` is the slice at its planned size for a chip of 64 slices, 32
+per polarization. It has three engines and 36 SRAMs, takes three 8-bit I/Q
+samples per ``clk`` cycle on ``smp_data[47:0]`` (2.25 new samples a cycle at
+full rate) and sends 1.8 samples a cycle. Its function is the base
+revision's, so ``out_side`` is zero, and its ``ID`` reads 0x0CDE0003. The
+interface specification, section "Three-engine slice", gives what differs at
+the ports and registers, and the design plan's section of the same name the
+outline and floorplan. It is a cell of its own, ``cde_slice3``, in an outline
+of its own, and is not pin compatible with ``cde_slice``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cde_slice``
+     - ``cde_slice3``
+   * - die
+     - 221.94 x 149.04 um
+     - 275.13 x 183.60 um
+   * - core
+     - 219.78 x 146.88 um
+     - 272.97 x 181.44 um
+   * - west pins, from the south
+     - lane 0, ``smp_valid``, ``smp_start``, lane 1
+     - lane 0; ``smp_data[23:16]``, ``smp_valid``, ``smp_start``,
+       ``smp_data[31:24]``; lane 2
+   * - lane k centred on
+     - band k of 73.44 um
+     - band k of 60.48 um
+   * - east and south pins
+     - as listed above
+     - the same order and pitch, placed by the same rules on the wider and
+       taller edges
+   * - supply straps on M9, points a strap for the drop analysis
+     - 10 a net, 7 points
+     - 13 a net, 9 points
+   * - pin order file
+     - doc/cde_slice_pins.csv
+     - doc/cde_slice3_pins.csv
+
+The chip rules of the sections above hold unchanged: the port budgets and
+drivers, the feed points at most 20 um apart and at most 10 um from each
+strap end, the register port and the resets. The scan chains keep the
+16 scan pins. Chains 0 to 14 hold 1,605 or 1,606 flops and chain 15 the 122
+``reg_clk`` flops, with the same lockup latches and shift clock rules. The
+spare flops are on no chain. ``make slice3`` builds it and ``make handoff``
+writes its views into ``build/cde_slice3/handoff``, as for the slice's
+revisions, with its own pin order, which must equal the committed file.

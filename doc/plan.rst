@@ -1714,8 +1714,9 @@ Run time and memory
 ~~~~~~~~~~~~~~~~~~~
 
 The layout stages ran flat at release 1.2 in about 6 minutes for the
-two-engine slice at 8 threads, and the three-engine layout is expected to
-take about 1.5 times as long. The requirements put one whole sign-off run on
+two-engine slice at 8 threads. The derivative's first layout took about 12
+minutes from synthesis to GDS at 8 threads (run slice3-1), 6 of them in the
+tree stage, with at most 7 GB. The requirements put one whole sign-off run on
 this machine at about 110,000 synthesized cells in one level, and the
 machine's guide gives about 36 GB at 90,000 cells, with 113,000 fitted at 4
 jobs. The derivative has 117,263 synthesized cells and about 132,000 placed,

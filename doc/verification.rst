@@ -316,3 +316,24 @@ catch it. The stimulus of the sweep (one idle cycle between the groups) was
 chosen by probing the RTL's waiting flag in a throwaway simulation; the
 expectations come from the specification alone. The metal revision's bench
 was not run on its netlists outside the sign-off command.
+
+Three-engine slice
+------------------
+
+The three-engine slice's bench is the released bench with the patch
+derivative/cde_slice3_bench.patch, which sets the engine count to 3 and the
+top to ``cde_slice3`` and changes nothing else. The bench already sizes the
+bus, the lane rotation, the expected block order, ``ID`` and the throughput
+windows from the engine count, and its 60 blocks and 12 stress blocks form
+whole groups of three. The four-state bench and the scan shift bench are
+patched the same way.
+
+All twelve runs pass on the three-engine RTL (sign-off bench check, run
+slice3-1). The workload run measures 2250 samples in and 1800 out per 1000
+cycles, and the latency of a block reached 1,553 cycles at full rate and
+1,871 cycles with gaps, under the bench's 1920 and 2240. Two faults of the
+derivative's sign-off configuration must fail the bench: an engine that
+stops with blocks in flight, and an in-flight count that falls at the
+output FIFO write instead of the read. The workload run catches both (block
+47 and block 59, beat 58). The second fault passes the two-engine bench,
+because there the output unit reads each engine's block within the frame.
