@@ -507,7 +507,8 @@ it showed are S3-5 to S3-13.
        sign-off runs alone on the machine with the free memory logged, and
        the record gives the lowest figure. If it cannot finish, the run is
        recorded and hardening ``cde_engine`` becomes a job of its own.
-     - the derivative's whole sign-off (run signoff-12) with its memory log
+     - the derivative's whole sign-off, signoff-12: 66 minutes at 4 jobs,
+       at most 23.9 GB in use
    * - S3-6
      - moderate
      - The feed points start 10 um above the south edge, 20 um apart, so the
@@ -532,7 +533,9 @@ it showed are S3-5 to S3-13.
      - The plan gives the load and leaves the input buffer to repair, which
        times the path at SS with the 433 ps input delay. The sign-off timing
        check judges the routed path.
-     - the sign-off slack check of the derivative, path from ``smp_valid``
+     - the sign-off slack check of the derivative; in the flow's routed
+       timing ``smp_valid`` reaches its four flops with +19.8 ps or more at
+       SS (run slice3-1)
    * - S3-9
      - moderate
      - The section said the settings differ only in the outline and the

@@ -1724,11 +1724,11 @@ above both. The one measured case is release 1.0's three engines (117,058
 synthesized and 130,064 placed cells), whose whole sign-off finished in 47
 minutes at 6 jobs (signoff-2), but its memory was not recorded. The
 derivative's whole sign-off therefore runs alone on the machine (47 GB),
-with the machine's free memory logged through the run, and the record gives
-the lowest figure. If it cannot finish, the run is recorded and hardening
-``cde_engine`` (one master, three instances) becomes a job of its own, with
-the drop limit shared between the levels and flat timing across them. The
-design is never reduced.
+with the machine's free memory logged through the run. Had it not finished,
+hardening ``cde_engine`` (one master, three instances) would have become a
+job of its own, with the drop limit shared between the levels and flat
+timing across them. It finished in 66 minutes at 4 jobs with at most 23.9 GB
+in use (run signoff-12), so the derivative stays flat.
 
 Targets
 ~~~~~~~

@@ -381,3 +381,44 @@ are not measured before the clock tree and routing.
      - 21,526
      - spares_and_metal_eco (OPEN: mutants; frozen 0 changes, 24 nets
        rerouted)
+   * - slice3-0
+     - 8889fda (working tree)
+     - three-engine floorplan by the released script, floorplan check
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_slice (check fails: two pins on one track)
+   * - slice3-1
+     - 8889fda (working tree)
+     - three-engine slice, fill, GDS
+     - +10.6 (flow)
+     - 0.0
+     - +7.9 (FF, flow)
+     - 0
+     - 0
+     - 30,288
+     - three_engine_slice
+   * - rebuild-1
+     - 8889fda (working tree)
+     - base, final and metal revisions rebuilt with the changed shared
+       scripts
+     - +13.8 (base, flow)
+     -
+     -
+     - 0
+     - 0
+     - 20,232
+     - three_engine_slice (DEFs equal to release 1.2's)
+   * - signoff-12
+     - 50bb256
+     - whole sign-off of slice3-1, not recorded
+     - +12.1
+     - 0.0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 30,288
+     - three_engine_slice (FAIL: record only, no row yet)
