@@ -1524,10 +1524,11 @@ Sources and flow
   registers by query.
 * The released revisions' sources, settings and layouts stay as they are,
   since the final revision's base layers are on mask under the metal
-  revision. Two shared scripts change for the derivative: the floorplan
-  script places ``smp_valid`` and ``smp_start`` inside the middle lane when
-  the number of lanes is odd, and every script reads its settings from the
-  file that make names. The routed DEFs of the base, final and metal
+  revision. The shared scripts change in two ways for the derivative: the
+  floorplan script places ``smp_valid`` and ``smp_start`` inside the middle
+  lane when the number of lanes is odd, and every script reads its settings
+  from the file that make names. In the same release the routing and metal
+  ECO stages take their wiring check from a hook. The routed DEFs of the base, final and metal
   revisions rebuilt after these changes must equal release 1.2's in pins,
   components, supply and signal nets. ``checks/layout_digest.py`` compares
   each rebuild in ``make signoff`` with ``runs/release_1.2_layouts.txt``,
@@ -1728,7 +1729,8 @@ with the machine's free memory logged through the run. Had it not finished,
 hardening ``cde_engine`` (one master, three instances) would have become a
 job of its own, with the drop limit shared between the levels and flat
 timing across them. It finished in 66 minutes at 4 jobs with at most 23.9 GB
-in use (run signoff-12), so the derivative stays flat.
+in use (run signoff-12), and in 43 minutes at 6 jobs with at most 28 GB in
+the release run (signoff-16), so the derivative stays flat.
 
 Targets
 ~~~~~~~

@@ -422,3 +422,43 @@ are not measured before the clock tree and routing.
      - 0
      - 30,288
      - three_engine_slice (FAIL: record only, no row yet)
+   * - signoff-13
+     - 50bb256
+     - make signoff, base, recorded (release 1.3)
+     - +18.0
+     - 0.0
+     - +5.8 (func and shift, FF)
+     - 0
+     - 0
+     - 20,232
+     - three_engine_slice (OPEN: mutants; the same figures as signoff-9)
+   * - signoff-14
+     - 50bb256
+     - make signoff, final revision, recorded (release 1.3)
+     - +13.7
+     - 0.0
+     - +6.5 (func and shift, FF)
+     - 0
+     - 0
+     - 21,526
+     - three_engine_slice (OPEN: mutants; the same figures as signoff-10)
+   * - signoff-15
+     - 50bb256
+     - make signoff, metal revision, recorded (release 1.3)
+     - +13.7
+     - 0.0
+     - +6.5 (func and shift, FF)
+     - 0
+     - 0
+     - 21,526
+     - three_engine_slice (OPEN: mutants; the same figures as signoff-11)
+   * - signoff-16
+     - 50bb256
+     - make signoff, ``cde_slice3``, recorded (release 1.3)
+     - +12.1
+     - 0.0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 30,288
+     - three_engine_slice (PASS)

@@ -17,6 +17,24 @@ cde_slice,setup_slack_ns,0.018036
 cde_slice,synth_cells,79223
 cde_slice,timed_endpoints,69490
 cde_slice,wire_length_um,334871
+cde_slice3,bench_cycles,28836
+cde_slice3,bench_power_from_ns,14912
+cde_slice3,bench_power_to_ns,17632
+cde_slice3,bench_samples_in_per_kcycle,2250
+cde_slice3,bench_samples_out_per_kcycle,1800
+cde_slice3,cell_area_um2,19681.7
+cde_slice3,core_area_um2,49527.7
+cde_slice3,die_area_um2,50513.9
+cde_slice3,excepted_endpoints,684
+cde_slice3,exceptions,22
+cde_slice3,hold_slack_ns,0.006238
+cde_slice3,max_delays_ns,5.2667
+cde_slice3,period_ns,0.6667
+cde_slice3,power_mw,202.619
+cde_slice3,setup_slack_ns,0.012111
+cde_slice3,synth_cells,117227
+cde_slice3,timed_endpoints,101916
+cde_slice3,wire_length_um,527547
 cde_slice_final,bench_cycles,31937
 cde_slice_final,bench_power_from_ns,14912
 cde_slice_final,bench_power_to_ns,19766

@@ -188,11 +188,66 @@ draw misses by one. The four survivors are engine 0's coefficient clock
 enable, a radix-5 clamp that 8-bit inputs never reach, and engine 1's
 coefficient access count and read flag, four of the slice's five survivors.
 
+Release 1.3
+-----------
+
+One ``make -j2 signoff THREADS=7 SIGNOFF_FULL_JOBS=6`` in a clean clone of
+50bb256 with an empty build folder and an empty HOME ran 175 minutes and
+exited 0 (runs signoff-13 to signoff-16, recorded in runs/signoff.csv). The
+layouts of the four designs took the first 22 minutes. The rebuilt routed
+DEFs of the slice's three revisions equal release 1.2's in every section
+that checks/layout_digest.py compares, and their sign-off figures equal
+release 1.2's (signoff-9 to signoff-11), the simulation times aside. Each
+ends SIGNOFF OPEN with the mutant check alone open, as before.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cde_slice (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN cde_slice_final (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, record
+   SIGNOFF OPEN cde_slice_metal (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, record
+   SIGNOFF PASS cde_slice3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The clone has no lock folder beside it, so the lock check had nothing to
+compare there; it passes in the working checkout (signoff-12 and ``signoff
+lock``). ``cde_slice3`` gave the same figures as signoff-12, and its sign-off
+took 43 minutes at 6 jobs, with at most 28 GB in use on the machine. Its
+own checks passed: floorplan and scan chains, 16 chains shifted, four-state
+outputs, both netlists equivalent to the RTL, clocks and the gate.
+
+.. list-table:: Worst slack of ``cde_slice3`` by mode and corner, ps (signoff-16)
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - 12.1
+     - 78.7
+     - 109.9
+   * - setup, shift
+     - 336.3
+     - 419.1
+     - 466.1
+   * - hold, func
+     - 12.6
+     - 12.5
+     - 6.2
+   * - hold, shift
+     - 12.6
+     - 12.5
+     - 6.2
+
+``make handoff`` in the same clone then wrote the views of all four designs
+in 1.8 minutes, and each pin order equals its committed file.
+
+A rehearsal of ``.ci/run`` in a clean clone of 50bb256 with an empty HOME
+passed in 26 minutes, with 5 threads and 5 sign-off jobs a lane in three
+lanes, while the release run built its layouts beside it.
+
 Not checked
 -----------
 
-* The derivative was not rebuilt from a clean build folder before
-  signoff-12. The release run does that.
 * The DRC check ran the kit's deck on 107 of the die's 532 windows, as the
   command draws them; the other windows were not run.
 * No fix using its spare cells has been tried on the derivative.
