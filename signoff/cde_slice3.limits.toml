@@ -83,3 +83,10 @@ min = 2250
 [[goal]]
 figure = "bench_samples_out_per_kcycle"
 min = 1800
+
+# OUTLINE
+# Frozen with the three-engine slice: die 275.13 x 183.60 um, derived for 59% starting utilization with spares; its final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+min = 50510
+max = 50518
