@@ -111,7 +111,7 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 SIGNOFF_DROP := build/signoff/$(notdir $(BUILD_DIR))/ir
 .PHONY: handoff handoff-views
-handoff: handoff-views final-handoff-views metal-handoff-views slice3-handoff-views
+handoff: handoff-views final-handoff-views metal-handoff-views slice3-handoff-views slice3-final-handoff-views
 
 handoff-views: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl \
     flow/pin_order.py $(SETTINGS) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
@@ -171,7 +171,7 @@ spare-image: final flow/spare_picture.py
 # FINAL REVISION
 # The frozen base's RTL and bench are copied, the patches of eco/ are applied to the copy, and the copy's netlist
 # is laid out by the base's stages in the base's outline, pins, macro placement and power grid.
-FINAL_DESIGN := $(DESIGN)_final
+FINAL_DESIGN := cde_slice_final
 FINAL_DIR := build/$(FINAL_DESIGN)
 FINAL_SOURCE := $(FINAL_DIR)/source
 ECO_PATCHES := eco/estimator.patch eco/bench.patch
@@ -204,7 +204,7 @@ final-%: final-source $(BASE_FLOORPLAN)
 # METAL REVISION
 # The final revision's sources take the register-map change of eco/ as a copy, synthesized for the equivalence
 # checks. The layout is the final revision's routed database changed in the metal layers only.
-METAL_DESIGN := $(DESIGN)_metal
+METAL_DESIGN := cde_slice_metal
 METAL_DIR := build/$(METAL_DESIGN)
 METAL_SOURCE := $(METAL_DIR)/source
 METAL_PATCHES := $(ECO_PATCHES) eco/status.patch eco/status_bench.patch
@@ -255,14 +255,61 @@ $(SLICE3_SOURCE)/design.json: $(SLICE3_PATCHES) design.json $(RTL_FILES) $(wildc
 	for patch in $(SLICE3_PATCHES); do patch -s -p1 -d $(SLICE3_SOURCE) < $$patch || exit 1; done
 	python3 flow/final_design.py $(SLICE3_SOURCE)
 
-slice3: slice3-source
+# The final revision reads this floorplan, so it is built here once for both. Only the slice's own make has this
+# rule, because a make of the derivative passes its variables on to any make that it starts.
+ifeq ($(DESIGN),cde_slice)
+$(SLICE3_DIR)/1_floorplan.odb: slice3-source
+	$(SLICE3_MAKE) floorplan
+endif
+
+slice3: slice3-source $(SLICE3_DIR)/1_floorplan.odb
 	$(SLICE3_MAKE) gds
 
 # Any stage or check of the three-engine slice, such as slice3-place or slice3-check-floorplan.
 slice3-%: slice3-source
 	$(SLICE3_MAKE) $*
 
+# FINAL REVISION OF THE THREE-ENGINE SLICE
+# The final drop at three engines. The frozen RTL and bench are copied and take the estimator's patches and the
+# derivative's, the estimator's first, because the derivative's patch renames the top file that the estimator's
+# patch edits. The copy's netlist is laid out by the base's stages with the derivative's settings, inside the
+# derivative's floorplan, with spares placed again.
+SLICE3_FINAL_DESIGN := cde_slice3_final
+SLICE3_FINAL_DIR := build/$(SLICE3_FINAL_DESIGN)
+SLICE3_FINAL_SOURCE := $(SLICE3_FINAL_DIR)/source
+SLICE3_FINAL_PATCHES := eco/estimator.patch derivative/cde_slice3.patch eco/bench.patch derivative/cde_slice3_bench.patch
+SLICE3_FLOORPLAN := $(SLICE3_FINAL_DIR)/base_floorplan.def
+SLICE3_FINAL_MAKE = $(MAKE) DESIGN=$(SLICE3_DESIGN) BUILD_DIR=$(SLICE3_FINAL_DIR) SETTINGS=flow/cde_slice3_settings.tcl \
+    FLOORPLAN_SCRIPT=flow/final_floorplan.tcl FLOORPLAN_INPUTS=$(SLICE3_FLOORPLAN) BASE_FLOORPLAN=$(SLICE3_FLOORPLAN) \
+    PLACE_INPUTS=flow/spares.tcl SPARE_CELLS=1 TEST_ROOT=$(SLICE3_FINAL_SOURCE) \
+    FEED_POINTS=signoff/cde_slice3_feed_points.toml IMAGE=doc/images/cde_slice3_final_placement.png \
+    RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(SLICE3_FINAL_SOURCE)/design.json'))['files']))")"
+
+.PHONY: slice3-final-source slice3-final slice3-final-%
+slice3-final-source: $(SLICE3_FINAL_SOURCE)/design.json
+$(SLICE3_FINAL_SOURCE)/design.json: $(SLICE3_FINAL_PATCHES) design.json $(RTL_FILES) \
+    $(wildcard tb/*.sv tests/unit/* model/*.py) tests/scan/scan_tb.sv tests/xcheck/xcheck_tb.sv
+	rm -rf $(SLICE3_FINAL_SOURCE)
+	mkdir -p $(SLICE3_FINAL_SOURCE)
+	cp -r rtl tb model tests design.json $(SLICE3_FINAL_SOURCE)/
+	for patch in $(SLICE3_FINAL_PATCHES); do patch -s -p1 -d $(SLICE3_FINAL_SOURCE) < $$patch || exit 1; done
+	python3 flow/final_design.py $(SLICE3_FINAL_SOURCE)
+
+# Inside the final revision's own make, the slice's rule for the base floorplan makes the same file.
+ifeq ($(DESIGN),cde_slice)
+$(SLICE3_FLOORPLAN): $(SLICE3_DIR)/1_floorplan.odb flow/base_floorplan.py
+	@mkdir -p $(dir $@)
+	python3 flow/base_floorplan.py $(SLICE3_DIR)/1_floorplan.def $@ $(SRAM_MASTERS)
+endif
+
+slice3-final: slice3-final-source $(SLICE3_FLOORPLAN)
+	$(SLICE3_FINAL_MAKE) gds
+
+# Any stage or check of the three-engine slice's final revision, such as slice3-final-cts.
+slice3-final-%: slice3-final-source $(SLICE3_FLOORPLAN)
+	$(SLICE3_FINAL_MAKE) $*
+
 clean:
-	rm -rf $(BUILD_DIR) $(FINAL_DIR) $(METAL_DIR) $(SLICE3_DIR)
+	rm -rf $(BUILD_DIR) $(FINAL_DIR) $(METAL_DIR) $(SLICE3_DIR) $(SLICE3_FINAL_DIR)
 
 include tests/test.mk

@@ -71,7 +71,8 @@ set cut_pitch_m8_m9 0.114
 set place_density 0.68
 
 # SPARE CELLS
-# Final revision only. One cluster: master and count. Every spare input hangs on the cluster's low tie.
+# Both three-engine layouts carry them. One cluster: master and count. Every spare input hangs on the cluster's low
+# tie.
 set spare_pitch 25.0              ;# um, the reach from any flop to a cluster
 set spare_cluster {
     NAND2x1_ASAP7_75t_L 2

@@ -1,18 +1,19 @@
 # TESTS
-# make test runs what CI runs, in three lanes side by side. The layout lane builds the slice's three revisions
+# make test runs what CI runs, in four lanes side by side. The layout lane builds the slice's three revisions
 # through detailed routing and GDS, then runs the floorplan check, the early sign-off on each placed DEF, the gate,
 # the comparison of the revisions' macros and grid, and the project's own checks. The logic lane runs the model, the
 # unit benches and the sign-off command's function checks of the three revisions. The third lane does both for the
-# three-engine slice. THREADS and SIGNOFF_JOBS share the machine between the lanes.
+# three-engine slice and the fourth for its final revision. THREADS and SIGNOFF_JOBS share the machine between the
+# lanes.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test test-layout test-logic test-model test-unit test-function test-flow test-checks test-final \
-    test-final-layout test-final-function flows test-slice3
+    test-final-layout test-final-function flows test-slice3 test-slice3-final
 
 test:
-	$(MAKE) final-source metal-source slice3-source
-	$(MAKE) -j 3 test-layout test-logic test-slice3
-	@echo "3 passed, 0 failed"
+	$(MAKE) final-source metal-source slice3-source slice3-final-source
+	$(MAKE) -j 4 test-layout test-logic test-slice3 test-slice3-final
+	@echo "4 passed, 0 failed"
 
 test-layout:
 	$(MAKE) flows
@@ -146,17 +147,36 @@ test-slice3: slice3
 	    --out build/signoff/slice3_function
 	$(SLICE3_MAKE) equiv-final
 
+# FINAL REVISION OF THE THREE-ENGINE SLICE
+# Its layout through detailed routing and GDS inside the three-engine slice's floorplan, the floorplan check, the
+# early sign-off on its placed DEF, the gate, the comparison of its macros and grid with the slice's, the sign-off
+# command's function checks and equivalence of its routed netlist. The estimator's unit bench runs in the logic lane
+# on the final revision's copy, whose estimator module is the same file.
+test-slice3-final: slice3-final slice3
+	$(SLICE3_FINAL_MAKE) check-floorplan
+	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml --early $(SLICE3_FINAL_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/slice3_final_early
+	python3 checks/flow_gate.py --design $(SLICE3_FINAL_DESIGN) $(SLICE3_FINAL_DIR)/logs/4_place.log \
+	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt
+	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
+	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/slice3_final_function
+	$(SLICE3_FINAL_MAKE) equiv-final
+
 # SIGN-OFF
-# The whole sign-off of the slice's three revisions and the three-engine slice: the layouts to GDS from committed
-# files, the comparison of the rebuilt slice with release 1.2, the sign-off command in full on each, then the
-# project's own checks. It needs up to about 36 GB and three hours, so it stays out of CI.
+# The whole sign-off of the slice's three revisions and of the three-engine slice's two: the layouts to GDS from
+# committed files, the comparison of the rebuilt released layouts with releases 1.2 and 1.3, the sign-off command in
+# full on each, then the project's own checks. The sign-offs run one after the other, since a three-engine one
+# needs up to about 30 GB, and the whole run about three hours, so it stays out of CI.
 SIGNOFF_FULL_JOBS ?= 4
 RELEASED_LAYOUTS := runs/release_1.2_layouts.txt
+RELEASED_SLICE3_LAYOUT := runs/release_1.3_layouts.txt
 
 .PHONY: signoff
-signoff: gds final metal slice3
+signoff: gds final metal slice3 slice3-final
 	python3 checks/layout_digest.py check $(RELEASED_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
 	    $(FINAL_DESIGN)=$(FINAL_DIR)/8_final.def $(METAL_DESIGN)=$(METAL_DIR)/8_final.def
+	python3 checks/layout_digest.py check $(RELEASED_SLICE3_LAYOUT) $(SLICE3_DESIGN)=$(SLICE3_DIR)/8_final.def
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log \
@@ -174,3 +194,8 @@ signoff: gds final metal slice3
 	$(SLICE3_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_DESIGN) $(SLICE3_DIR)/logs/4_place.log $(SLICE3_DIR)/logs/7_route.log \
 	    $(SLICE3_DIR)/logs/8_final.log $(SLICE3_DIR)/reports/route_wiring.rpt
+	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+	$(SLICE3_FINAL_MAKE) check-floorplan test-checks
+	python3 checks/flow_gate.py --design $(SLICE3_FINAL_DESIGN) $(SLICE3_FINAL_DIR)/logs/4_place.log \
+	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt
+	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
