@@ -574,3 +574,62 @@ it showed are S3-5 to S3-13.
        planned pitch is undefined there.
      - 1.152 um, with the group spans.
      - the floorplan check's pin spacing
+
+Final drop at three engines
+---------------------------
+
+The plan's section "Final drop at three engines" was reviewed before the
+final revision's layout by one reviewer who had no part in it and read the
+requirements, that section and the released project files. Utilization
+(about 64.1% with spares, against the settings' 65.0%), cell counts (about
+127,000 synthesized and 139,000 placed, under 164,000), the setup estimate
+(+7.8 ps), the drop (about 1.65%), the sign-off memory (about 30 GB, so the
+two three-engine sign-offs run one after the other) and the depth of the
+estimator's value queue at three engines were recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - F3-1
+     - moderate
+     - Both three-engine layouts read ``ID`` 0x0CDE0003 and keep the cell
+       name ``cde_slice3``, while the integration notes said that a slice
+       reading 0x0CDE0003 has ``out_side`` at zero. Software on a chip built
+       with the final revision would ignore live estimates.
+     - ``ID`` gives the engine count and the metal revision, not whether
+       the estimator is present, at either size, as both of the slice's
+       revisions read 0x0CDE0002. The interface specification and the
+       integration notes say so. No RTL change, so the final revision stays
+       the released drop.
+     - the interface specification's and the integration notes' sections
+       "Three-engine slice", read against this finding; the bench reads
+       ``ID`` 0x0CDE0003 from the final revision during traffic and across a
+       core reset
+   * - F3-2
+     - minor
+     - The faults named in the first draft did not all exist at three
+       engines and reused the derivative's fault files, which patch the
+       base revision's copy, so the final revision's bench would pass them
+       and the faults check would fail. The FIFO-write fault is caught by
+       the workload run, not the drain run.
+     - Three faults, each a patch on the final revision's own copy: the
+       idle term of the in-flight count, the in-flight count moved to the
+       FIFO write, and the output unit taking engine 1's estimator words at
+       the turn to engine 2, the one path that is new at three engines.
+     - the final revision's faults check: each fault fails all twelve bench
+       runs (run slice3-final-faults)
+   * - F3-3
+     - minor
+     - The RTL patches apply in one order only. The derivative's patch
+       renames ``rtl/cde_slice.sv``, and three of the estimator patch's
+       hunks then find no file.
+     - The order is stated: estimator, derivative, locked bench patch,
+       derivative bench patch. No patch of the final revision's own is
+       needed.
+     - the final revision's source step, run by ``make signoff`` and CI

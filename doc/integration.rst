@@ -226,9 +226,12 @@ Three-engine slice
 ``cde_slice3`` is the slice at its planned size for a chip of 64 slices, 32
 per polarization. It has three engines and 36 SRAMs, takes three 8-bit I/Q
 samples per ``clk`` cycle on ``smp_data[47:0]`` (2.25 new samples a cycle at
-full rate) and sends 1.8 samples a cycle. Its function is the base
-revision's, so ``out_side`` is zero, and its ``ID`` reads 0x0CDE0003. The
-interface specification, section "Three-engine slice", gives what differs at
+full rate) and sends 1.8 samples a cycle. Like the slice, it comes in a
+base revision, whose ``out_side`` is zero, and a final revision with the
+timing-error estimator, both reading ``ID`` 0x0CDE0003 and both named
+``cde_slice3``. ``ID`` gives the engine count and the metal revision only, so
+software must take from the chip's configuration which revision a slice
+carries before it uses ``out_side``. The interface specification, section "Three-engine slice", gives what differs at
 the ports and registers, and the design plan's section of the same name the
 outline and floorplan. It is a cell of its own, ``cde_slice3``, in an outline
 of its own, and is not pin compatible with ``cde_slice``.
@@ -271,3 +274,13 @@ strap end, the register port and the resets. The scan chains keep the
 spare flops are on no chain. ``make slice3`` builds it and ``make handoff``
 writes its views into ``build/cde_slice3/handoff``, as for the slice's
 revisions, with its own pin order, which must equal the committed file.
+
+The final revision is built as ``cde_slice3_final`` (``make slice3-final``)
+and written to ``build/cde_slice3_final/handoff``. It is placed and routed
+anew inside the base revision's floorplan, so the outline, the pins and
+their order, the macro placement and the supply wiring are those of
+``cde_slice3``, and its pin order must equal doc/cde_slice3_pins.csv. Its
+sign-off compares its DEF with the base revision's, and the grid comparison
+shows macros and supply wiring unchanged. The chip can therefore put either
+revision in the same place. Its cells, timing models, parasitics and reports
+are its own.

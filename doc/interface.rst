@@ -454,8 +454,10 @@ Three-engine slice
 ------------------
 
 ``cde_slice3`` is the slice with ``NUM_ENGINES`` = 3 and the base
-revision's function. Everything in this note holds for it, with ``NUM_ENGINES``
-= 3, except as follows.
+revision's function. Its final revision, built as ``cde_slice3_final``,
+adds the timing-error estimator on ``out_side`` and keeps the module and
+cell name ``cde_slice3``. Everything in this note holds for both, with
+``NUM_ENGINES`` = 3, except as follows.
 
 .. list-table::
    :header-rows: 1
@@ -483,14 +485,14 @@ revision's function. Everything in this note holds for it, with ``NUM_ENGINES``
      - 288
    * - ``ID``
      - 0x0CDE0002 (metal revision 0x0CDE0102)
-     - 0x0CDE0003
+     - 0x0CDE0003 in the base and final revisions
    * - ``BLOCK_COUNT``
      - one for each accepted group of two blocks
      - one for each accepted group of three blocks
    * - ``out_side``
      - zero in the base revision, the estimator in the final and metal
        revisions
-     - zero
+     - zero in the base revision, the estimator in the final revision
    * - ``STATUS`` bit 1
      - sticky in the metal revision
      - follows the engines, as in the base revision
@@ -514,6 +516,30 @@ measured up to 1,553 cycles at full rate and up to 1,871 cycles with gaps
 in the sample stream. ``STATUS`` bits 0 and
 2 read zero within three frames of the last output beat once no block is in
 flight or waiting, the last output beat being lane 2's.
+
+``ID`` gives the engine count and the metal revision. It does not show
+whether the estimator is present, at either size: both revisions of
+``cde_slice`` read 0x0CDE0002 and both of ``cde_slice3`` read 0x0CDE0003.
+Software learns from the chip's configuration which revision a slice is.
+
+In the final revision, ``out_side`` carries each block's estimate exactly as
+section "Sideband" states, with three engines:
+
+* Block ``b`` of the distributor's stream is processed by engine ``b mod 3``,
+  and that engine computes the block's ``e`` and ``l`` from the block's own
+  spectrum.
+* ``e`` leaves on the block's beat 0, the beat with ``out_start``, and ``l``
+  on the block's beat 1, whenever that beat comes. Beats 2 to 95, and every
+  cycle without a beat, carry zero.
+* The blocks, and with them their values, leave in the order in which the
+  blocks arrived: lane 0's, lane 1's, then lane 2's block of each group. At
+  the turn from one engine to the next, beat 0 of the new block carries the
+  new engine's value for that block, never the previous engine's.
+* A timing loop takes one value of ``e`` per block of 192 output samples,
+  three a frame at full rate, one from each engine. A value leaves with its
+  block's samples, within the latency bound above.
+* Empty frames, resets and coefficient writes affect the values as section
+  "Sideband" states.
 
 A coefficient write lands in all three engines before it is acknowledged,
 within 8 cycles in a running frame and within 2 when the engines are idle,

@@ -1739,3 +1739,130 @@ Every target of the requirements holds for the derivative in every mode and
 corner, as for the slice, with the locked throughput goals of 2250 new
 samples in and 1800 out per 1000 cycles, 36 SRAMs and utilization 59% by the
 plan's definition with the spares in.
+
+Final drop at three engines
+---------------------------
+
+``cde_slice3`` carries the base revision's function. Its final revision,
+built as ``cde_slice3_final``, adds the timing-error estimator of the final
+drop inside ``cde_slice3``'s outline, pins, macro placement and power grid,
+as the slice's final revision does inside the slice's base. The pair of
+revisions at three engines then meets the requirements' job at the planned
+size. The module, the library cell and the GDS cell stay ``cde_slice3``, so
+the chip can put either revision in the same place.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+* ``make slice3-final`` copies the frozen sources and applies the released
+  patches in this order: eco/estimator.patch, derivative/cde_slice3.patch,
+  eco/bench.patch, derivative/cde_slice3_bench.patch. The derivative's patch
+  renames ``rtl/cde_slice.sv``, so it must follow the estimator's patch,
+  whose top-level hunks it then carries into ``rtl/cde_slice3.sv``. No patch
+  of the final revision's own is needed.
+* The copy is synthesized with the slice's script. The floorplan stage reads
+  ``cde_slice3``'s floorplan, written without its netlist, as the slice's
+  final revision reads the base's: outline, rows, tracks, every pin, the 36
+  macros and the channel-mouth blockages. The released stage scripts then
+  run with the derivative's settings, the spare step included, so the spares
+  are placed again by query with the same reach and mix.
+* Every released patch, setting and script stays as it is. The one edit
+  to a released file is a comment in the derivative's settings, which said
+  that the spares were for the final revision only. ``make signoff``
+  compares ``cde_slice3``'s rebuilt routed DEF with release 1.3's, as it
+  does for the slice's three revisions with release 1.2's.
+* The sign-off configuration ``signoff/cde_slice3_final.toml`` includes
+  the locked limits of ``cde_slice3``, now with its die area as a goal, and
+  its ``[frozen]`` table compares the final revision's DEF with
+  ``cde_slice3``'s for the outline, the pins and the pin order.
+  ``checks/same_grid.py`` compares the macros and the supply wiring.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Synthesis, slow corner, 1.5 GHz
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - area (um²)
+   * - ``cde_slice3``
+     - 117,263
+     - 24,210
+     - 26,896
+   * - ``cde_slice3_final``
+     - 126,905
+     - 26,691
+     - 28,302
+
+The estimator adds 9,642 cells (8.2%) and 2,481 registers, 827 an engine,
+and 1,406 um², 8.5% of the standard-cell area without the 36 macros
+(10,302 um²), as at two engines.
+
+.. list-table:: Utilization in ``cde_slice3``'s floorplan
+   :header-rows: 1
+
+   * - item
+     - ``cde_slice3``
+     - ``cde_slice3_final``
+   * - standard cells as placed, before repair, spares in
+     - 18,886 um²
+     - 20,470 um²
+   * - spare cells, 101 clusters of 19
+     - 1,919 cells, 228 um²
+     - 1,919 cells, 228 um²
+   * - placeable area, rows less macros, halos and channel-mouth blockages
+     - 32,006 um²
+     - 32,006 um²
+   * - utilization, plan's definition, spares in
+     - 59.0%
+     - 64.0%
+
+The final revision adds 1,584 um² of placed cells, 8.4% of the
+derivative's, and measures 64.0% (``make slice3-final-check-floorplan``,
+run slice3-final-1), under the settings' ceiling of 65.0% and close to the
+requirements' 64%. Timing repair then adds 439 um², for 65.3%.
+
+Placement
+~~~~~~~~~
+
+The estimator reads the reorder output on its way to the IFFT, so its
+delay line goes beside each engine's multiply and reorder RAMs, east of the
+coefficient RAM, in its own band. Its sum, rotation and value queue feed the
+output unit, which sits in the middle of the east edge. The placer puts all
+of it from the netlist, with no region of its own, as in the slice, and
+draws those last stages of engines 0 and 2 toward the middle band: 42% of
+engine 0's 803 estimator cells and 30% of engine 2's lie outside their own
+band, against 0% of engine 1's and 16% in the slice's final revision (run
+slice3-final-1). Most of the delay line stays in its band (430 of engine
+0's 512 line registers). These paths are registered and met timing in the
+flow.
+
+Timing, drop and run time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup. The slice's final revision lost 4.3 ps against its base at release
+  1.0 and kept +13.7 ps at release 1.2. From ``cde_slice3``'s +12.1 ps we
+  expect about +8 ps. The estimator's paths are registered beside each
+  multiply, so no new path crosses a band.
+* Hold. The margins of the flow (5 ps at the tree, 6 ps after routing) are
+  the derivative's, for at least 5 ps at sign-off.
+* Drop. The same grid and feed points carry about 5% more cell current.
+  ``cde_slice3`` read 1.60% (VSS) at sign-off, so about 1.7% is expected
+  against the 2.5% limit.
+* Spares. 101 clusters as in ``cde_slice3``, each flop within the 25 um
+  reach.
+* Run time and memory. The layout takes about 12 minutes at 8 threads. The
+  derivative's whole sign-off used at most 28 GB of the machine's 47 GB at
+  6 jobs, and the final revision has about 8% more cells, so the two
+  three-engine sign-offs never run side by side. ``make signoff`` runs every
+  sign-off in turn.
+
+Targets
+~~~~~~~
+
+Every target of the requirements holds in every mode and corner, with the
+locked throughput goals of 2250 samples in and 1800 out per 1000 cycles, 36
+SRAMs, utilization about 64% by the plan's definition with the spares in,
+and the die area of ``cde_slice3``.

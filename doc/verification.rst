@@ -337,3 +337,35 @@ stops with blocks in flight, and an in-flight count that falls at the
 output FIFO write instead of the read. The workload run catches both (block
 47 and block 59, beat 58). The second fault passes the two-engine bench,
 because there the output unit reads each engine's block within the frame.
+
+Final revision of the three-engine slice
+----------------------------------------
+
+The final revision of the three-engine slice runs the released bench with
+both bench patches, eco/bench.patch and then
+derivative/cde_slice3_bench.patch, so it checks ``out_side`` against the
+model's ``e`` and ``l`` on beats 0 and 1 of every block, and zero elsewhere,
+for all three engines' blocks. The expected sideband words come from the
+same case files, in block order, since block ``b`` goes to engine ``b mod
+3`` and the model does not depend on the engine.
+
+All twelve runs pass on its RTL (sign-off bench check). The workload run
+measures 2250 samples in and 1800 out per 1000 cycles. Three faults of its
+sign-off configuration, each a patch on its own copy, must fail the bench,
+and each fails all twelve runs (run slice3-final-faults):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure in the workload run
+   * - an engine stops once no block is complete, with blocks in flight
+     - block 47, beat 58, ``out_data``
+   * - the in-flight count falls at the output FIFO write
+     - block 59, beat 58, ``out_data``
+   * - at the turn to engine 2 the output unit takes engine 1's estimator
+       words
+     - block 2, beat 0, ``out_side``
+
+The third fault is the one path that is new at three engines: block 2 is
+the first that engine 2 processes.
