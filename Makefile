@@ -273,7 +273,8 @@ slice3-%: slice3-source
 # The final drop at three engines. The frozen RTL and bench are copied and take the estimator's patches and the
 # derivative's, the estimator's first, because the derivative's patch renames the top file that the estimator's
 # patch edits. The copy's netlist is laid out by the base's stages with the derivative's settings, inside the
-# derivative's floorplan, with spares placed again.
+# derivative's floorplan, with spares placed again. Its last stage gives a buffer back to any port that the tree
+# stage's repair left wired straight to logic, on the routed database, then fills and writes the final views.
 SLICE3_FINAL_DESIGN := cde_slice3_final
 SLICE3_FINAL_DIR := build/$(SLICE3_FINAL_DESIGN)
 SLICE3_FINAL_SOURCE := $(SLICE3_FINAL_DIR)/source
@@ -281,7 +282,7 @@ SLICE3_FINAL_PATCHES := eco/estimator.patch derivative/cde_slice3.patch eco/benc
 SLICE3_FLOORPLAN := $(SLICE3_FINAL_DIR)/base_floorplan.def
 SLICE3_FINAL_MAKE = $(MAKE) DESIGN=$(SLICE3_DESIGN) BUILD_DIR=$(SLICE3_FINAL_DIR) SETTINGS=flow/cde_slice3_settings.tcl \
     FLOORPLAN_SCRIPT=flow/final_floorplan.tcl FLOORPLAN_INPUTS=$(SLICE3_FLOORPLAN) BASE_FLOORPLAN=$(SLICE3_FLOORPLAN) \
-    PLACE_INPUTS=flow/spares.tcl SPARE_CELLS=1 TEST_ROOT=$(SLICE3_FINAL_SOURCE) \
+    PLACE_INPUTS=flow/spares.tcl SPARE_CELLS=1 FINISH_SCRIPT=flow/port_eco.tcl TEST_ROOT=$(SLICE3_FINAL_SOURCE) \
     FEED_POINTS=signoff/cde_slice3_feed_points.toml IMAGE=doc/images/cde_slice3_final_placement.png \
     RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(SLICE3_FINAL_SOURCE)/design.json'))['files']))")"
 

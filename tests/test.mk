@@ -157,7 +157,8 @@ test-slice3-final: slice3-final slice3
 	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml --early $(SLICE3_FINAL_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/slice3_final_early
 	python3 checks/flow_gate.py --design $(SLICE3_FINAL_DESIGN) $(SLICE3_FINAL_DIR)/logs/4_place.log \
-	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt
+	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt \
+	    $(SLICE3_FINAL_DIR)/reports/port_eco_wiring.rpt
 	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
 	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/slice3_final_function
@@ -197,5 +198,6 @@ signoff: gds final metal slice3 slice3-final
 	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(SLICE3_FINAL_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_FINAL_DESIGN) $(SLICE3_FINAL_DIR)/logs/4_place.log \
-	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt
+	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt \
+	    $(SLICE3_FINAL_DIR)/reports/port_eco_wiring.rpt
 	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
