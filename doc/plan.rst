@@ -1766,6 +1766,13 @@ Sources and flow
   macros and the channel-mouth blockages. The released stage scripts then
   run with the derivative's settings, the spare step included, so the spares
   are placed again by query with the same reach and mix.
+* The last stage is an ECO on the routed database (flow/port_eco.tcl) in
+  place of the finish stage. The tree stage's setup repair can remove a
+  repair buffer that stands in for a port's own buffer, and in this netlist
+  it left ``reg_wdata[14]`` wired straight to two gates. The ECO gives every
+  such port a buffer beside its pin, with every other cell held, routes the
+  two nets again, and then fills and writes the final views as the finish
+  stage does.
 * Every released patch, setting and script stays as it is. The one edit
   to a released file is a comment in the derivative's settings, which said
   that the spares were for the final revision only. ``make signoff``
@@ -1834,8 +1841,8 @@ output unit, which sits in the middle of the east edge. The placer puts all
 of it from the netlist, with no region of its own, as in the slice, and
 draws those last stages of engines 0 and 2 toward the middle band: 42% of
 engine 0's 803 estimator cells and 30% of engine 2's lie outside their own
-band, against 0% of engine 1's and 16% in the slice's final revision (run
-slice3-final-1). Most of the delay line stays in its band (430 of engine
+band, against almost none of engine 1's and about 16% of each engine's in
+the slice's final revision (run slice3-final-1). Most of the delay line stays in its band (430 of engine
 0's 512 line registers). These paths are registered and met timing in the
 flow.
 
@@ -1844,8 +1851,9 @@ Timing, drop and run time
 
 * Setup. The slice's final revision lost 4.3 ps against its base at release
   1.0 and kept +13.7 ps at release 1.2. From ``cde_slice3``'s +12.1 ps we
-  expect about +8 ps. The estimator's paths are registered beside each
-  multiply, so no new path crosses a band.
+  expect about +8 ps. Every stage of the estimator is registered, so a
+  stage that the placer draws toward the output unit lengthens one
+  register-to-register path and nothing else.
 * Hold. The margins of the flow (5 ps at the tree, 6 ps after routing) are
   the derivative's, for at least 5 ps at sign-off.
 * Drop. The same grid and feed points carry about 5% more cell current.
@@ -1853,11 +1861,12 @@ Timing, drop and run time
   against the 2.5% limit.
 * Spares. 101 clusters as in ``cde_slice3``, each flop within the 25 um
   reach.
-* Run time and memory. The layout takes about 12 minutes at 8 threads. The
-  derivative's whole sign-off used at most 28 GB of the machine's 47 GB at
-  6 jobs, and the final revision has about 8% more cells, so the two
-  three-engine sign-offs never run side by side. ``make signoff`` runs every
-  sign-off in turn.
+* Run time and memory. The layout took 10 minutes from the floorplan to
+  the GDS at 8 threads (run slice3-final-1), 6.4 of them in the tree
+  stage. The derivative's whole sign-off used at most 28 GB of the
+  machine's 47 GB at 6 jobs, and the final revision has about 8% more
+  cells, so the two three-engine sign-offs never run side by side. ``make
+  signoff`` runs every sign-off in turn.
 
 Targets
 ~~~~~~~
