@@ -462,3 +462,143 @@ are not measured before the clock tree and routing.
      - 0
      - 30,288
      - three_engine_slice (PASS)
+   * - slice3-final-0
+     - d1f94c6 (working tree)
+     - final revision of ``cde_slice3``, global route; the detailed-route run stopped at placement
+     - +12.5 (flow)
+     - 0.0
+     - +8.8 (FF, flow)
+     - 0
+     -
+     - 31,951
+     - three_engine_final
+   * - slice3-final-1
+     - d1f94c6 (working tree, committed as 52861cc)
+     - final revision of ``cde_slice3``, fill, GDS
+     - +8.7 (flow)
+     - 0.0
+     - +7.9 (FF, flow)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_final
+   * - signoff-17
+     - 52861cc
+     - whole sign-off of slice3-final-1, not recorded
+     - +11.0
+     - 0.0
+     - +6.0 (func FF)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_final (FAIL: electrical, record)
+   * - slice3-final-2
+     - 6c53c61
+     - slice3-final-1 with the port buffer ECO, fill, GDS
+     - +8.7 (flow)
+     - 0.0
+     - +7.9 (FF, flow)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_final
+   * - signoff-18
+     - 6c53c61
+     - first make signoff, base revision, recorded in its clone (lost)
+     - +18.0
+     - 0.0
+     - +5.8 (func and shift, FF)
+     - 0
+     - 0
+     - 20,232
+     - three_engine_final (OPEN: mutants; the same figures as signoff-13)
+   * - signoff-19
+     - 6c53c61
+     - first make signoff, final revision, recorded in its clone (lost)
+     - +13.7
+     - 0.0
+     - +6.5 (func and shift, FF)
+     - 0
+     - 0
+     - 21,526
+     - three_engine_final (OPEN: mutants; the same figures as signoff-14)
+   * - signoff-20
+     - 6c53c61
+     - first make signoff, ``cde_slice3_final``, run by hand after a full disk, recorded in its clone (lost)
+     - +11.0
+     - 0.0
+     - +6.0 (func and shift, FF)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_final (PASS)
+   * - signoff-21
+     - 6c53c61
+     - first make signoff, ``cde_slice3``, run by hand after a full disk, recorded in its clone (lost)
+     - +12.1
+     - 0.0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 30,288
+     - three_engine_final (PASS; the same figures as signoff-16)
+   * - signoff-22
+     - 6c53c61
+     - first make signoff, metal revision, run by hand after a full disk; cut off by a machine restart
+     -
+     -
+     -
+     -
+     -
+     - 21,526
+     - three_engine_final (no verdict)
+   * - signoff-23
+     - 4d14921
+     - make signoff, base revision, recorded (release 1.4)
+     - +18.0
+     - 0.0
+     - +5.8 (func and shift, FF)
+     - 0
+     - 0
+     - 20,232
+     - three_engine_final (OPEN: mutants; the same figures as signoff-13)
+   * - signoff-24
+     - 4d14921
+     - make signoff, final revision, recorded (release 1.4)
+     - +13.7
+     - 0.0
+     - +6.5 (func and shift, FF)
+     - 0
+     - 0
+     - 21,526
+     - three_engine_final (OPEN: mutants; the same figures as signoff-14)
+   * - signoff-25
+     - 4d14921
+     - make signoff, metal revision, recorded (release 1.4)
+     - +13.7
+     - 0.0
+     - +6.5 (func and shift, FF)
+     - 0
+     - 0
+     - 21,526
+     - three_engine_final (OPEN: mutants; the same figures as signoff-15)
+   * - signoff-26
+     - 4d14921
+     - make signoff, ``cde_slice3``, recorded (release 1.4)
+     - +12.1
+     - 0.0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 30,288
+     - three_engine_final (PASS; the same figures as signoff-16)
+   * - signoff-27
+     - 4d14921
+     - make signoff, ``cde_slice3_final``, recorded (release 1.4)
+     - +11.0
+     - 0.0
+     - +6.0 (func and shift, FF)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_final (PASS)

@@ -35,6 +35,24 @@ cde_slice3,setup_slack_ns,0.012111
 cde_slice3,synth_cells,117227
 cde_slice3,timed_endpoints,101916
 cde_slice3,wire_length_um,527547
+cde_slice3_final,bench_cycles,28836
+cde_slice3_final,bench_power_from_ns,14912
+cde_slice3_final,bench_power_to_ns,17632
+cde_slice3_final,bench_samples_in_per_kcycle,2250
+cde_slice3_final,bench_samples_out_per_kcycle,1800
+cde_slice3_final,cell_area_um2,21344.6
+cde_slice3_final,core_area_um2,49527.7
+cde_slice3_final,die_area_um2,50513.9
+cde_slice3_final,excepted_endpoints,684
+cde_slice3_final,exceptions,22
+cde_slice3_final,hold_slack_ns,0.005966
+cde_slice3_final,max_delays_ns,5.2667
+cde_slice3_final,period_ns,0.6667
+cde_slice3_final,power_mw,207.287
+cde_slice3_final,setup_slack_ns,0.011047
+cde_slice3_final,synth_cells,126869
+cde_slice3_final,timed_endpoints,111896
+cde_slice3_final,wire_length_um,563108
 cde_slice_final,bench_cycles,31937
 cde_slice_final,bench_power_from_ns,14912
 cde_slice_final,bench_power_to_ns,19766
