@@ -111,7 +111,8 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/8_final.odb flow/gds.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 SIGNOFF_DROP := build/signoff/$(notdir $(BUILD_DIR))/ir
 .PHONY: handoff handoff-views
-handoff: handoff-views final-handoff-views metal-handoff-views slice3-handoff-views slice3-final-handoff-views
+handoff: handoff-views final-handoff-views metal-handoff-views slice3-handoff-views slice3-final-handoff-views \
+    slice3-metal-handoff-views
 
 handoff-views: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/$(DESIGN).gds flow/handoff.tcl \
     flow/pin_order.py $(SETTINGS) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
@@ -310,7 +311,49 @@ slice3-final: slice3-final-source $(SLICE3_FLOORPLAN)
 slice3-final-%: slice3-final-source $(SLICE3_FLOORPLAN)
 	$(SLICE3_FINAL_MAKE) $*
 
+# METAL REVISION OF THE THREE-ENGINE SLICE
+# The sideband enable, made in the metal layers of the final revision's routed database with its spare cells,
+# spare flops among them. The final revision's sources take the patches of eco/ for the change on a copy, which is
+# synthesized for the equivalence checks. The chains that took a spare flop are counted from the ECO stage's log.
+SLICE3_METAL_DESIGN := cde_slice3_metal
+SLICE3_METAL_DIR := build/$(SLICE3_METAL_DESIGN)
+SLICE3_METAL_SOURCE := $(SLICE3_METAL_DIR)/source
+SLICE3_METAL_PATCHES := $(SLICE3_FINAL_PATCHES) eco/sideband.patch eco/sideband_bench.patch
+SLICE3_METAL_MAKE = $(MAKE) DESIGN=$(SLICE3_DESIGN) BUILD_DIR=$(SLICE3_METAL_DIR) SETTINGS=flow/cde_slice3_settings.tcl \
+    FINISH_SCRIPT=flow/metal3_eco.tcl FINISH_START=$(SLICE3_FINAL_DIR)/8_final.odb \
+    STITCH_LOG=$(SLICE3_METAL_DIR)/logs/8_final.log NETLIST_FINAL=$(SLICE3_METAL_DIR)/checks/netlist/final_named.v \
+    TEST_ROOT=$(SLICE3_METAL_SOURCE) \
+    FEED_POINTS=signoff/cde_slice3_feed_points.toml \
+    RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(SLICE3_METAL_SOURCE)/design.json'))['files']))")"
+
+.PHONY: slice3-metal-source slice3-metal slice3-metal-layout slice3-metal-%
+slice3-metal-source: $(SLICE3_METAL_SOURCE)/design.json
+$(SLICE3_METAL_SOURCE)/design.json: $(SLICE3_METAL_PATCHES) design.json $(RTL_FILES) \
+    $(wildcard tb/*.sv tests/unit/* model/*.py) tests/scan/scan_tb.sv tests/xcheck/xcheck_tb.sv
+	rm -rf $(SLICE3_METAL_SOURCE)
+	mkdir -p $(SLICE3_METAL_SOURCE)
+	cp -r rtl tb model tests design.json $(SLICE3_METAL_SOURCE)/
+	for patch in $(SLICE3_METAL_PATCHES); do patch -s -p1 -d $(SLICE3_METAL_SOURCE) < $$patch || exit 1; done
+	python3 flow/final_design.py $(SLICE3_METAL_SOURCE)
+
+# The ECO stage and the GDS.
+slice3-metal-layout: slice3-final slice3-metal-source
+	$(SLICE3_METAL_MAKE) gds
+
+slice3-metal: slice3-metal-layout
+	$(SLICE3_METAL_MAKE) synth
+
+# Any target of the metal revision, such as slice3-metal-equiv-final.
+slice3-metal-%: slice3-metal-source
+	$(SLICE3_METAL_MAKE) $*
+
+# The spares that the ECO wired (flops blue, buffers green, gates red) over the macros and the clusters.
+.PHONY: slice3-metal-spare-image
+slice3-metal-spare-image: slice3-metal-layout flow/used_spares_picture.py
+	python3 flow/used_spares_picture.py $(SLICE3_METAL_DIR)/8_final.def $(SLICE3_METAL_DIR)/spares.svg
+	magick $(SLICE3_METAL_DIR)/spares.svg -resize 800x -colors 32 doc/images/cde_slice3_metal_spares.png
+
 clean:
-	rm -rf $(BUILD_DIR) $(FINAL_DIR) $(METAL_DIR) $(SLICE3_DIR) $(SLICE3_FINAL_DIR)
+	rm -rf $(BUILD_DIR) $(FINAL_DIR) $(METAL_DIR) $(SLICE3_DIR) $(SLICE3_FINAL_DIR) $(SLICE3_METAL_DIR)
 
 include tests/test.mk

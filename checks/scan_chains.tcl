@@ -56,14 +56,17 @@ proc reached {net} {
     list $scan_pins $ports
 }
 
+# A spare flop that a metal fix put on a chain is counted apart, so the balance rule judges the stitched chains.
 set stitched 0
 set lengths {}
+set taken {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set count 0
     set clocks {}
     set last ""
     set ports {}
+    set spares_on_chain 0
     set expected [expr {$chain == $scan_port_chain ? $scan_port_clock : $scan_clock_port}]
     while {$net ne "NULL"} {
         lassign [reached $net] next ports
@@ -78,6 +81,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         dict set clocks [clock_source [$next findITerm CLK]] 1
         set last $next
         incr count
+        if {[string match spare_* [$next getName]]} { incr spares_on_chain }
         set net [[$next findITerm QN] getNet]
     }
     if {$count == 0} {
@@ -86,6 +90,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     incr stitched
     lappend lengths $count
+    lappend taken $spares_on_chain
     if {"scan_out\[$chain\]" ni $ports} { fail "chain $chain does not end at scan_out\[$chain\]" }
     if {[dict keys $clocks] ne [list $expected]} { fail "chain $chain runs on [dict keys $clocks], not $expected" }
     lassign [data_source [$last findITerm D]] kind source
@@ -99,12 +104,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set loose [llength [lmap {inst seen} $flops { if {!$seen} { set inst } else continue }]]
 if {$stitched} {
     if {$loose} { fail "$loose scan flops are on no chain" }
-    set core_lengths [lrange $lengths 0 end-1]
+    set core_lengths [lmap length [lrange $lengths 0 end-1] on_chain [lrange $taken 0 end-1] {
+        expr {$length - $on_chain}
+    }]
     if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-        fail "core chains are not balanced: $core_lengths"
+        fail "core chains are not balanced: $core_lengths without the spare flops on them"
     }
 }
 puts "scan: [dict size $flops] flops, $stitched chains of [join $lengths { }], $spares spare flops with a tied clock"
+puts "scan: spare flops on the chains [join $taken { }]"
 
 if {$failures} {
     puts "SCAN CHAIN CHECK FAIL ($failures)"

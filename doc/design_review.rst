@@ -633,3 +633,93 @@ estimator's value queue at three engines were recomputed and found sound.
        derivative bench patch. No patch of the final revision's own is
        needed.
      - the final revision's source step, run by ``make signoff`` and CI
+
+Metal revision at three engines
+-------------------------------
+
+The plan's section "Metal revision at three engines" was reviewed before
+the ECO script was written by one reviewer who had no part in it and read
+the requirements, that section and the released project files, by reading
+and calculation only. The sideband enable with traffic, a write meeting a
+block's load, each reset alone with the first access after it, the
+four-state run, the crossing of the die, scan steps within one leaf,
+equivalence and ``ID`` 0x0CDE0103 were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - M3-1
+     - serious
+     - Six sign-offs in sequence take about 412 minutes at release 1.4's
+       pace, past the six hours that a release run may take. Two
+       three-engine sign-offs (about 29 GB each) cannot overlap, and no
+       record gave a two-engine sign-off's peak memory, so a schedule of
+       side-by-side runs had no figure to rest on.
+     - A two-engine sign-off's peak is measured at 6 and at 4 jobs first.
+       ``make signoff`` runs two lanes: the three three-engine sign-offs one
+       after the other at 6 jobs, and beside them the two-engine ones at 4.
+     - the measurements mem-slice-6 and mem-slice-4; the release run's
+       record of its schedule, time and peak memory
+   * - M3-2
+     - moderate
+     - No register decodes 0x006, so the register port's side was
+       estimated at about 25 gates in 8 levels, more ``NAND2`` than one
+       cluster holds, with hops of 25 to 50 um: 470 to 600 ps against about
+       620.
+     - Reuse the netlist's address, decode and ``EXECUTE`` terms, register
+       the select in a third spare flop loaded in ``DECODE``, count the
+       gates by type against the clusters in reach before the script, and
+       judge a gate past 25 um by its path's slack.
+     - the plan's gate count (20 cells in four levels at the register
+       port); the ECO stage's slack through every new net (run
+       slice3-metal-2)
+   * - M3-3
+     - moderate
+     - A fault that gates the value queue's take with ``enable`` passes a
+       bench whose off window holds a multiple of six loads: each queue has
+       two slots, so an engine that skips an even number of takes reads its
+       own value again.
+     - The bench turns the sideband off for one block and for one frame,
+       so some engine skips an odd number of takes.
+     - the fault tests/faults/slice3_metal_take_gated.patch in the metal
+       revision's faults check
+   * - M3-4
+     - minor
+     - The per-beat fault's window was given as the cycle between two
+       beats. It runs from the block's load to its beat 1, about 7 cycles
+       at full rate and up to about 19 with buffered words.
+     - The bench times a write from the preceding ``out_start`` to land in
+       that window.
+     - the fault tests/faults/slice3_metal_enable_per_beat.patch
+   * - M3-5
+     - minor
+     - Side-by-side sign-offs with ``--record`` would write
+       ``runs/signoff.csv`` at the same time.
+     - Only the three-engine lane records, one sign-off after another. The
+       two-engine lane's layouts equal release 1.2's, and the record check
+       holds their figures to the file.
+     - the release run's ``runs/signoff.csv``
+   * - M3-6
+     - minor
+     - Both three-engine revisions catch exactly the bar of 26 of 30 drawn
+       mutants, and the new logic joins the draw, so one new survivor fails
+       ``--release``.
+     - The mutant check runs on the metal copy before the layout work,
+       with bench checks of the reset value, bit 0, bits 31:1 and an off
+       and on window with traffic.
+     - the metal revision's mutant check before the ECO (run
+       slice3-metal-mutants)
+   * - M3-7
+     - minor
+     - A spare flop's clock stub on a leaf that carries port registers
+       delays that port group, which sits 12.1 ps from the mean arrival
+       against the 33.3 ps rule, and only hold was to be timed again.
+     - Use a leaf that drives no port register. The ECO script refuses a
+       leaf that clocks one.
+     - the sign-off's clock and port register checks on the metal revision

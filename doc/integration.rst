@@ -284,3 +284,32 @@ sign-off compares its DEF with the base revision's, and the grid comparison
 shows macros and supply wiring unchanged. The chip can therefore put either
 revision in the same place. Its cells, timing models, parasitics and reports
 are its own.
+
+The metal revision of the three-engine slice is built as
+``cde_slice3_metal`` (``make slice3-metal``) and written to
+``build/cde_slice3_metal/handoff``. It is ``cde_slice3_final`` with the same
+cells in the same places, fill included, and changes in the metal and via
+layers only, so outline, pins, pin order, macros and supply wiring are the
+final revision's. It adds ``SIDEBAND`` (0x006), with which software stops the
+estimator's words on ``out_side`` and starts them again without a reset,
+and reads ``ID`` 0x0CDE0103. The interface specification, section "Sideband
+enable", gives which block a write reaches. Metal revision 1 means a
+different change at each size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - slice
+     - change
+   * - 0x0CDE0102
+     - ``cde_slice_metal``
+     - ``STATUS`` bit 1 sticky until a read of ``STATUS``
+   * - 0x0CDE0103
+     - ``cde_slice3_metal``
+     - ``SIDEBAND`` enable for the estimator's words
+
+The fix wires 27 spare cells, three of them spare flops. Each flop hangs on
+a clock leaf of the logic it joins, and the three sit on chain 14, which
+holds 1,775 flops instead of 1,772. The tester's patterns for this revision
+must be written from its own netlist.

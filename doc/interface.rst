@@ -283,7 +283,7 @@ Register map
      - RO
      - 0x0CDE0002, metal revision 0x0CDE0102
      - ``[31:12]`` 0x0CDE0, ``[11:8]`` metal revision (0 in the base and
-       final revisions, 1 in the metal revision), ``[7:0]``
+       final revisions, 1 in the metal revisions), ``[7:0]``
        ``NUM_ENGINES``
    * - 0x001
      - ``STATUS``
@@ -313,6 +313,13 @@ Register map
      - RW
      - 0
      - ``[31:0]`` no function
+   * - 0x006
+     - ``SIDEBAND``
+     - RW
+     - 1
+     - ``[0]`` enable: the estimator's words go out on ``out_side``;
+       ``[31:1]`` read zero and ignore writes. Only in the metal revision of
+       ``cde_slice3``, see "Sideband enable"
    * - 0x800 + 2m
      - ``COEF_LO[m]``
      - RW
@@ -345,7 +352,8 @@ start. A write to ``STATUS`` does not clear the bit. The core reset clears
 it, and the register reset leaves it alone.
 
 ``m`` runs from 0 to 255 (0x800 to 0x9FF). Every other address reads zero
-and ignores writes, and is acknowledged like any other. ``ERRORS``,
+and ignores writes, and is acknowledged like any other, and so does 0x006 in
+every design but the metal revision of ``cde_slice3``. ``ERRORS``,
 ``ERROR_COUNT``, ``BLOCK_COUNT``, ``STATUS`` and ``SCRATCH`` live on the core
 side and are cleared by the core reset.
 
@@ -397,6 +405,19 @@ Where requests meet
    * - ``STATUS`` read cut off by a register reset (metal revision)
      - if the read had reached the core, bit 1 is cleared there although no
        acknowledge returns; the event is not reported again
+   * - ``SIDEBAND`` write against a block's load in the same cycle (metal
+       revision of ``cde_slice3``)
+     - the block keeps the old enable on both words; the next block loaded
+       takes the new one
+   * - ``SIDEBAND`` core reset alone, with traffic running (metal revision of
+       ``cde_slice3``)
+     - the enable returns to 1 with the reset, and the first block after the
+       reset carries its words; a ``SIDEBAND`` access pending across the
+       reset is performed after it, as any access
+   * - ``SIDEBAND`` register reset alone, with traffic running (metal
+       revision of ``cde_slice3``)
+     - the enable keeps its value and ``out_side`` is not disturbed; a write
+       that had reached the core lands although no acknowledge returns
    * - ``ERROR_COUNT`` or ``BLOCK_COUNT`` write against an increment in the
        same cycle
      - the counter is 0 after the write; the increment is lost
@@ -425,7 +446,9 @@ Where requests meet
    * - either reset: first access after it ends
      - taken in the first cycle in which ``reg_req`` is high, the port's reset
        has ended and no earlier handshake is outstanding; it completes
-       normally
+       normally. In the metal revision of ``cde_slice3`` a first read of
+       ``SIDEBAND`` returns 1 after a core reset and the value before the
+       reset after a register reset
 
 Resets
 ------
@@ -485,17 +508,22 @@ cell name ``cde_slice3``. Everything in this note holds for both, with
      - 288
    * - ``ID``
      - 0x0CDE0002 (metal revision 0x0CDE0102)
-     - 0x0CDE0003 in the base and final revisions
+     - 0x0CDE0003 in the base and final revisions, 0x0CDE0103 in the metal
+       revision
    * - ``BLOCK_COUNT``
      - one for each accepted group of two blocks
      - one for each accepted group of three blocks
    * - ``out_side``
      - zero in the base revision, the estimator in the final and metal
        revisions
-     - zero in the base revision, the estimator in the final revision
+     - zero in the base revision, the estimator in the final and metal
+       revisions, switched by ``SIDEBAND`` in the metal revision
    * - ``STATUS`` bit 1
      - sticky in the metal revision
      - follows the engines, as in the base revision
+   * - ``SIDEBAND`` (0x006)
+     - none, reads zero
+     - in the metal revision only
 
 The three lanes carry one group of three blocks that start together on the
 same beat with ``smp_start``, and the framing rules apply to the group as
@@ -545,3 +573,39 @@ A coefficient write lands in all three engines before it is acknowledged,
 within 8 cycles in a running frame and within 2 when the engines are idle,
 as in the two-engine slice. The register map, the handshake, the resets and
 scan shift are the base revision's.
+
+Sideband enable
+~~~~~~~~~~~~~~~
+
+The metal revision of ``cde_slice3``, built as ``cde_slice3_metal``, adds the
+``SIDEBAND`` register so that software can stop the estimator's words while
+the chip's timing loop runs from its own detector, and start them again,
+without a reset. ``ID`` reads 0x0CDE0103. Everything else is the final
+revision's.
+
+The output unit loads a block's two words, ``e`` and ``l``, in one cycle,
+the block's load, which is the cycle of the first read of the block's
+samples from its engine. It takes ``SIDEBAND.enable`` in the same cycle.
+A block loaded with enable 1 carries ``e`` and ``l`` as section "Sideband"
+states, and a block loaded with enable 0 carries zero on all 96 beats. A
+block therefore carries both words or neither, whenever the register is
+written.
+
+* Counted in rising edges of ``clk``, the load register takes its value
+  at least 6 and at most 20 edges before the edge that launches the
+  block's beat 0 (6 or 10 at full rate, by engine).
+* The core performs a write in one ``clk`` cycle, and every block loaded
+  after that cycle takes the new value. A block loaded in that same cycle
+  keeps the old one.
+* The host samples ``reg_ack`` high at least two ``reg_clk`` cycles after
+  the core performed the write. Every block whose beat 0 leaves 20 or more
+  ``clk`` cycles after the rising edge of ``reg_clk`` at which the host
+  samples ``reg_ack`` high carries the new value. A block whose beat 0 left
+  before ``reg_req`` rose carries the old one. Blocks between may carry
+  either, both words alike.
+* Each engine's estimates queue for the output unit, and a block's load
+  takes its engine's value whatever the enable is. The first block loaded
+  after the enable returns to 1 therefore carries its own estimate, never
+  one of an earlier block.
+* A read of ``SIDEBAND`` returns the enable in bit 0 and zero in bits 31:1.
+  The core reset sets the enable to 1. The register reset leaves it alone.

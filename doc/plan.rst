@@ -1875,3 +1875,152 @@ Every target of the requirements holds in every mode and corner, with the
 locked throughput goals of 2250 samples in and 1800 out per 1000 cycles, 36
 SRAMs, utilization about 64% by the plan's definition with the spares in,
 and the die area of ``cde_slice3``.
+
+Metal revision at three engines
+-------------------------------
+
+``cde_slice3_final`` is the layout that goes to mask. The chip's timing
+loop must be able to run from its own detector while the estimator is
+calibrated, so software needs to stop the sideband words and start them
+again without a reset, and a block must never carry one word of its pair.
+The metal revision, built as ``cde_slice3_metal``, makes that change in the
+metal and via layers of the final revision's routed database with its
+spare cells, as ``cde_slice_metal`` is made from ``cde_slice_final``. It is
+the first fix that uses spare flops. Module, library cell and GDS cell stay
+``cde_slice3``.
+
+Function
+~~~~~~~~
+
+* ``SIDEBAND`` at 0x006 holds ``enable`` in bit 0. The core reset sets it
+  and the register reset leaves it alone, since it lives on the ``clk``
+  side. ``ID[11:8]`` reads 1, so the revision reads 0x0CDE0103.
+* The output unit loads a block's two estimator words in the cycle of the
+  block's first read (``block_first``) and takes ``enable`` into a
+  register of its own, ``block_enable``, in the same cycle. Both beat
+  selects of ``out_side`` are qualified by it, so a block carries both words
+  or none. The engines' value queues advance on every block, whatever
+  ``enable`` is.
+* The read data register takes ``select_sideband & sideband_enable`` into
+  bit 0 and the revision number into bit 8 in the read cycle, outside the
+  read multiplexer, as in the slice's metal revision. The write takes
+  ``access_wdata[0]`` in ``EXECUTE`` with ``select_sideband``.
+* ``select_sideband`` is a register loaded in ``DECODE`` from the held
+  address, as the other selects are, so the write and read paths start
+  from flops.
+
+``eco/sideband.patch`` makes this change in ``cde_regport_core``,
+``cde_regport``, ``cde_output`` and ``cde_slice3`` on a copy of the final
+revision's sources, written gate for gate as the ECO below builds it, and
+``eco/sideband_bench.patch`` changes the bench. Both apply after the final
+revision's four patches.
+
+Gates against the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of ``cde_slice3_final`` already has the terms that the change
+reads, so the ECO finds them by structure instead of building them again:
+
+* the next-state gate of ``select_id`` (an ``AO32``) holds the term for
+  ``access_addr[11:4]`` at zero, the ``DECODE`` cycle and its inverse,
+* an ``AND2`` of ``state[0]`` and ``state[2]`` low, then one with
+  ``state[1]``, gives ``EXECUTE``, and one more with ``access_write`` gives
+  the write cycle that every register write shares,
+* the next-state gate of ``block_error[0]`` (an ``OAI21``) carries the
+  block's load and its inverse,
+* each ``out_side`` bit takes its next state from an ``OAI22`` that pairs
+  the beat 0 select with ``block_error`` and the beat 1 select with
+  ``block_level``, both selects active low.
+
+The change then needs these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - clusters within reach
+   * - register port: address decode of 0x006
+     - 2 ``NAND2``, 1 ``NOR2``, 1 ``OR2``, 1 ``INV`` (``access_addr[3]``
+       has no true-polarity net)
+     - 32, 33, 88 within 25 um of ``select_id``, 40 and 41 at 26 um
+   * - register port: ``select_sideband``
+     - 1 ``SDFH``, 1 ``AOI22`` (load in ``DECODE``), 1 ``INV``
+     -
+   * - register port: ``sideband_enable``
+     - 1 ``SDFH``, 2 ``NAND2``, 1 ``INV``, 1 ``AO22`` (write, hold and
+       reset to 1)
+     -
+   * - register port: read data bits 0 and 8
+     - 2 ``NAND2``, 2 ``NOR2``, 2 ``OR2``, 1 ``INV``
+     - 40 beside ``core_rdata``, 48 at 27 um from ``core_rdata[8]``
+   * - output unit
+     - 1 ``SDFH``, 1 ``AOI22``, 1 ``INV``, 1 ``AND2``, 1 ``OR2``
+     - 67, 5 um from the beat 0 select's inverter
+   * - crossing
+     - 2 ``BUFx2``
+     - 49 and 58 on the way
+
+That is 27 cells: 3 ``SDFHx1``, 6 ``NAND2``, 3 ``NOR2``, 4 ``OR2``, 1
+``AND2``, 5 ``INV``, 2 ``AOI22``, 1 ``AO22`` and 2 ``BUFx2``. A cluster has
+one ``OR2``, so the register port's three take three clusters, and the
+third (for ``core_rdata[8]``) lies 27 um from its register, past the
+plan's reach. Its path keeps +77 ps of setup in the flow, so it stands. The
+deepest path is four levels, into ``select_sideband`` and into
+``sideband_enable``.
+
+Spare flops
+~~~~~~~~~~~
+
+* ``select_sideband`` and ``sideband_enable`` take the leaf of
+  ``select_id`` and ``block_enable`` the leaf of ``timing_take[0]``. Each
+  flop is the free spare nearest that register. The script refuses a leaf
+  that clocks a port register, since those hang on leaves balanced to the
+  mean arrival (finding M3-7).
+* Each flop's scan enable moves from the tie to the scan enable net of its
+  neighbours, and the flop goes on a chain between two flops of its leaf
+  that follow each other directly, the pair nearest to it. All three land
+  on chain 14, which grows from 1,772 to 1,775 flops. The scan chain check
+  counts spare flops on a chain apart, so its balance rule judges the
+  stitched chains, and the scan shift simulation takes the chain lengths
+  that the ECO stage logs.
+* Both leaves lose their wires and are routed again with their new pins.
+  Hold is timed again on every data and scan pin that they capture, and a
+  pin under the routed margin of 6 ps would get a spare buffer.
+
+Crossing
+~~~~~~~~
+
+``sideband_enable`` sits at the register port, about (128, 28) um, and
+``block_enable`` at the output unit, about (213, 87) um, 145 um apart as
+the router goes around the macros. The enable's inverse runs there on one
+flop-to-flop ``clk`` path through a spare ``BUFx2`` about every 50 um,
+two in all.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` covers six designs. In sequence it is about 412 minutes at
+release 1.4's pace, past the six hours that a release run may take on this
+machine, so sign-offs run side by side where memory allows (finding M3-1).
+A two-engine sign-off was measured at 6 and at 4 jobs before the schedule
+was set (section "Run time and memory" below records the figures), the
+three-engine ones needed up to 29.4 GB at 6 jobs, and the machine has 47
+GB. Two three-engine sign-offs never run at once. The figures reach
+``runs/signoff.csv`` one run at a time: the side-by-side runs write their
+reports into their own folders, and make records them afterwards in turn
+(finding M3-5).
+
+Only ``cde_slice3_final`` has the port buffer ECO stage. The other five
+designs rely on the sign-off command's electrical check for a port that
+the tree stage's repair may leave without its buffer, and the run record
+keeps that check's result for each design.
+
+Targets
+~~~~~~~
+
+Every target of the requirements holds in every mode and corner, as for
+``cde_slice3_final``, with the fix's own: spare cells used and left, the
+fix's worst setup and hold slack, 0 base-layer changes
+(``[frozen]`` with ``base_layers`` against the final revision's routed
+DEF), macros and supply wiring the same (``checks/same_grid.py``).

@@ -3,15 +3,15 @@
 # through detailed routing and GDS, then runs the floorplan check, the early sign-off on each placed DEF, the gate,
 # the comparison of the revisions' macros and grid, and the project's own checks. The logic lane runs the model, the
 # unit benches and the sign-off command's function checks of the three revisions. The third lane does both for the
-# three-engine slice and the fourth for its final revision. THREADS and SIGNOFF_JOBS share the machine between the
-# lanes.
+# three-engine slice and the fourth for its final and metal revisions. THREADS and SIGNOFF_JOBS share the machine
+# between the lanes.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test test-layout test-logic test-model test-unit test-function test-flow test-checks test-final \
     test-final-layout test-final-function flows test-slice3 test-slice3-final
 
 test:
-	$(MAKE) final-source metal-source slice3-source slice3-final-source
+	$(MAKE) final-source metal-source slice3-source slice3-final-source slice3-metal-source
 	$(MAKE) -j 4 test-layout test-logic test-slice3 test-slice3-final
 	@echo "4 passed, 0 failed"
 
@@ -94,6 +94,13 @@ equiv: equiv-synth equiv-final
 equiv-synth: $(BUILD_DIR)/synth.v
 	$(call prove_equivalence,$(CHECK_DIR)/equiv/synth,$(BUILD_DIR)/synth.v)
 
+# A metal fix's spare flops take the names of the registers they implement in a copy of the netlist, so that the
+# proof pairs them with the RTL's.
+NAMED_NETLIST := $(CHECK_DIR)/netlist/final_named.v
+$(NAMED_NETLIST): $(BUILD_DIR)/final.v checks/register_names.py
+	@mkdir -p $(dir $@)
+	python3 checks/register_names.py $< $(LOG_DIR)/8_final.log $@
+
 equiv-final: $(NETLIST_FINAL) $(BUILD_DIR)/synth.v
 	$(call prove_equivalence,$(CHECK_DIR)/equiv/final,$(NETLIST_FINAL),scan)
 
@@ -163,41 +170,71 @@ test-slice3-final: slice3-final slice3
 	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/slice3_final_function
 	$(SLICE3_FINAL_MAKE) equiv-final
+	$(MAKE) test-slice3-metal
+
+# METAL REVISION OF THE THREE-ENGINE SLICE
+# The ECO stage on the final revision's routed database, the gate on its log, its scan chains, the comparison of its
+# macros and grid with the final revision's, equivalence of its netlist and the sign-off command's function checks.
+.PHONY: test-slice3-metal
+test-slice3-metal: slice3-metal
+	$(SLICE3_METAL_MAKE) check-chains
+	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/8_final.log \
+	    $(SLICE3_METAL_DIR)/reports/metal_wiring.rpt
+	python3 checks/same_grid.py $(SLICE3_FINAL_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
+	$(SLICE3_METAL_MAKE) equiv-final
+	signoff run signoff/$(SLICE3_METAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/slice3_metal_function
 
 # SIGN-OFF
-# The whole sign-off of the slice's three revisions and of the three-engine slice's two: the layouts to GDS from
-# committed files, the comparison of the rebuilt released layouts with releases 1.2 and 1.3, the sign-off command in
-# full on each, then the project's own checks. The sign-offs run one after the other, since a three-engine one
-# needs up to about 30 GB, and the whole run about three hours, so it stays out of CI.
-SIGNOFF_FULL_JOBS ?= 4
+# The whole sign-off of the six designs: the layouts to GDS from committed files, the comparison of the rebuilt
+# released layouts with their releases, the sign-off command in full on each, then the project's own checks. It
+# runs outside CI in two lanes side by side. The three-engine lane runs its three sign-offs one after the other
+# (up to 29.4 GB each at 6 jobs), with the release bars, and each records its figures into runs/signoff.csv in
+# turn. The two-engine lane runs beside it at fewer jobs and records nothing: its layouts equal release 1.2's, and
+# the sign-off's record check holds their figures to the file.
+SIGNOFF_FULL_JOBS ?= 6
+SIGNOFF_PAIRED_JOBS ?= 4
 RELEASED_LAYOUTS := runs/release_1.2_layouts.txt
 RELEASED_SLICE3_LAYOUT := runs/release_1.3_layouts.txt
+RELEASED_SLICE3_FINAL_LAYOUT := runs/release_1.4_layouts.txt
 
-.PHONY: signoff
-signoff: gds final metal slice3 slice3-final
+.PHONY: signoff signoff-two-engines signoff-three-engines
+signoff:
+	$(MAKE) -j 2 signoff-two-engines signoff-three-engines
+
+signoff-two-engines: gds final metal
 	python3 checks/layout_digest.py check $(RELEASED_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
 	    $(FINAL_DESIGN)=$(FINAL_DIR)/8_final.def $(METAL_DESIGN)=$(METAL_DIR)/8_final.def
-	python3 checks/layout_digest.py check $(RELEASED_SLICE3_LAYOUT) $(SLICE3_DESIGN)=$(SLICE3_DIR)/8_final.def
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_PAIRED_JOBS)
 	$(MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log \
 	    $(BUILD_DIR)/reports/route_wiring.rpt
-	signoff run signoff/$(FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+	signoff run signoff/$(FINAL_DESIGN).toml -j $(SIGNOFF_PAIRED_JOBS)
 	$(FINAL_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log \
 	    $(FINAL_DIR)/reports/route_wiring.rpt
 	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
-	signoff run signoff/$(METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+	signoff run signoff/$(METAL_DESIGN).toml -j $(SIGNOFF_PAIRED_JOBS)
 	$(METAL_MAKE) check-chains test-checks
 	python3 checks/flow_gate.py $(METAL_DIR)/logs/8_final.log $(METAL_DIR)/reports/metal_wiring.rpt
 	python3 checks/same_grid.py $(FINAL_DIR)/8_final.def $(METAL_DIR)/8_final.def
-	signoff run signoff/$(SLICE3_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+
+signoff-three-engines: slice3 slice3-final slice3-metal
+	python3 checks/layout_digest.py check $(RELEASED_SLICE3_LAYOUT) $(SLICE3_DESIGN)=$(SLICE3_DIR)/8_final.def
+	python3 checks/layout_digest.py check $(RELEASED_SLICE3_FINAL_LAYOUT) \
+	    $(SLICE3_FINAL_DESIGN)=$(SLICE3_FINAL_DIR)/8_final.def
+	signoff run signoff/$(SLICE3_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release --record
 	$(SLICE3_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_DESIGN) $(SLICE3_DIR)/logs/4_place.log $(SLICE3_DIR)/logs/7_route.log \
 	    $(SLICE3_DIR)/logs/8_final.log $(SLICE3_DIR)/reports/route_wiring.rpt
-	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --record
+	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release --record
 	$(SLICE3_FINAL_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_FINAL_DESIGN) $(SLICE3_FINAL_DIR)/logs/4_place.log \
 	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt \
 	    $(SLICE3_FINAL_DIR)/reports/port_eco_wiring.rpt
 	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
+	signoff run signoff/$(SLICE3_METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release --record
+	$(SLICE3_METAL_MAKE) check-chains test-checks
+	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/8_final.log \
+	    $(SLICE3_METAL_DIR)/reports/metal_wiring.rpt
+	python3 checks/same_grid.py $(SLICE3_FINAL_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
