@@ -661,11 +661,13 @@ equivalence and ``ID`` 0x0CDE0103 were worked through and found sound.
        three-engine sign-offs (about 29 GB each) cannot overlap, and no
        record gave a two-engine sign-off's peak memory, so a schedule of
        side-by-side runs had no figure to rest on.
-     - A two-engine sign-off's peak is measured at 6 and at 4 jobs first.
-       ``make signoff`` runs two lanes: the three three-engine sign-offs one
-       after the other at 6 jobs, and beside them the two-engine ones at 4.
+     - A two-engine sign-off's peak is measured at 6 and at 4 jobs first
+       (19.6 and 18.4 GB). It cannot share the machine with a three-engine
+       one, so ``make signoff`` runs the two-engine sign-offs beside the
+       three-engine layouts and beside each other, then the three-engine
+       ones in turn: about 340 minutes.
      - the measurements mem-slice-6 and mem-slice-4; the release run's
-       record of its schedule, time and peak memory
+       record of its schedule, time and peak memory (not yet run)
    * - M3-2
      - moderate
      - No register decodes 0x006, so the register port's side was
@@ -701,10 +703,11 @@ equivalence and ``ID`` 0x0CDE0103 were worked through and found sound.
      - minor
      - Side-by-side sign-offs with ``--record`` would write
        ``runs/signoff.csv`` at the same time.
-     - Only the three-engine lane records, one sign-off after another. The
-       two-engine lane's layouts equal release 1.2's, and the record check
-       holds their figures to the file.
-     - the release run's ``runs/signoff.csv``
+     - No run of ``make signoff`` writes the file. The command refuses
+       ``--record`` with ``--release``, so each design's figures are
+       recorded in a run of their own, and the release run's record check
+       holds every design to the committed file.
+     - the record check of every sign-off in the release run
    * - M3-6
      - minor
      - Both three-engine revisions catch exactly the bar of 26 of 30 drawn
@@ -713,8 +716,8 @@ equivalence and ``ID`` 0x0CDE0103 were worked through and found sound.
      - The mutant check runs on the metal copy before the layout work,
        with bench checks of the reset value, bit 0, bits 31:1 and an off
        and on window with traffic.
-     - the metal revision's mutant check before the ECO (run
-       slice3-metal-mutants)
+     - the metal revision's mutant check on its copy, run beside the first
+       ECO runs and before its sign-off (run slice3-metal-mutants)
    * - M3-7
      - minor
      - A spare flop's clock stub on a leaf that carries port registers

@@ -2002,13 +2002,51 @@ Release run
 
 ``make signoff`` covers six designs. In sequence it is about 412 minutes at
 release 1.4's pace, past the six hours that a release run may take on this
-machine, so sign-offs run side by side where memory allows (finding M3-1).
-A two-engine sign-off was measured at 6 and at 4 jobs before the schedule
-was set (section "Run time and memory" below records the figures), the
-three-engine ones needed up to 29.4 GB at 6 jobs, and the machine has 47
-GB. Two three-engine sign-offs never run at once. The figures reach
-``runs/signoff.csv`` one run at a time: the side-by-side runs write their
-reports into their own folders, and make records them afterwards in turn
+machine (finding M3-1), so sign-offs run side by side where memory allows.
+A two-engine sign-off was measured before the schedule was set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - jobs
+     - peak memory
+     - time
+   * - ``cde_slice`` (run mem-slice-6)
+     - 6
+     - 19.6 GB
+     - 51 minutes
+   * - ``cde_slice`` (run mem-slice-4)
+     - 4
+     - 18.4 GB
+     - 61 minutes
+   * - ``cde_slice3_final`` (signoff-27)
+     - 6
+     - 29.4 GB
+     - 68 minutes
+
+The peaks are the sum over the run's processes, sampled every 5 s. Fewer
+jobs barely lower the peak, which comes from single large steps. A
+two-engine and a three-engine sign-off need about 48 GB together, more than
+the machine's 47 GB, so they never overlap. Two two-engine sign-offs need
+about 39 GB and may. The schedule that ``make signoff`` enforces is:
+
+* all six layouts in two lanes, the two-engine ones first in theirs,
+* the base revision's sign-off beside the three-engine layouts,
+* the final and metal revisions' sign-offs side by side,
+* the three three-engine sign-offs one after the other with
+  ``--release``.
+
+At the measured pace that is about 30 + 52 + 52 + 3 x 68, or about 340
+minutes, within the six hours but not the five that were aimed at. The
+three-engine chain alone is 204 minutes and cannot share the machine with
+a two-engine sign-off. Running the three-engine sign-offs at more jobs is
+untried.
+
+The command refuses ``--record`` together with ``--release``, since a
+release compares its figures with the record. No run of ``make signoff``
+writes ``runs/signoff.csv``: each design's figures are recorded in a run of
+their own, and every sign-off of the release run holds its design to them
 (finding M3-5).
 
 Only ``cde_slice3_final`` has the port buffer ECO stage. The other five

@@ -369,3 +369,89 @@ and each fails all twelve runs (run slice3-final-faults):
 
 The third fault is the one path that is new at three engines: block 2 is
 the first that engine 2 processes.
+
+Metal revision of the three-engine slice
+----------------------------------------
+
+The metal revision's bench is the final revision's with
+eco/sideband_bench.patch, written from the interface specification's
+sections "Register map", "Where requests meet" and "Sideband enable". It
+expects ``ID`` 0x0CDE0103 wherever ``ID`` is read, and holds every block
+to one rule: beats 0 and 1 carry both of the model's words or zero on
+both, and beats 2 to 95 carry zero. On top of that:
+
+* After each ``SIDEBAND`` write, every block whose beat 0 leaves 21 or more
+  ``clk`` cycles after the ``reg_clk`` edge that sampled ``reg_ack`` must
+  show the new setting (the specification's 20 and one cycle for the
+  asynchronous edge), every block whose beat 0 leaves less than 7 cycles
+  after ``reg_req`` rose must show the old one, and no block may show an
+  older setting than the block before it.
+* ``+test=drain +then=sideband`` runs at full rate. It turns the sideband
+  off for exactly one block and then for exactly one frame (three blocks),
+  and checks both edges of each window, so the first block after the
+  enable returns carries its own estimate. A single block or frame leaves
+  some engine with an odd number of skipped takes (finding M3-3).
+* The same run sweeps 31 toggling writes whose requests come 30, 29, ... 0
+  cycles before the beat 0 of the block they aim at, with ``reg_clk``
+  phase-locked to ``clk`` for the sweep, and prints where each write
+  landed. Two of them are shown from the specification's bounds to land
+  after the block's load and before its beat 1 (finding M3-4); the run
+  fails if none does.
+* The registers run reads ``SIDEBAND`` as 1 after reset, writes 0, 1,
+  0xFFFFFFFE and 0xFFFFFFFF and reads 0, 1, 0, 1, and reads seven aliases
+  of 0x006 as zero.
+* The core reset run resets the core with the sideband off and output
+  running. A read in the first cycle after the reset ends returns 1, and
+  the first block after the reset carries its words. The register reset run
+  resets the port with the sideband off; a read in the first cycle after it
+  returns 0, and every block until the enable returns carries zero.
+* The background register traffic of every run also reads ``SIDEBAND``.
+* The four-state simulation reads ``SIDEBAND`` after both resets, so a
+  reset value of the new enable that is unknown fails it.
+
+Added simulated time is about 9 us over three runs, and no run was added.
+All twelve runs pass on the metal RTL. The bench fails 7 of 12 runs on the
+final revision's RTL (``ID`` in five, the sideband off window in the drain
+and core reset runs). Four faults of the metal revision's configuration,
+each a patch on its copy, fail the bench (run slice3-metal-faults):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+     - runs that fail
+   * - the value queue's take gated by the enable
+     - drain then sideband, block 7: a stale estimate after the enable
+       returns
+     - 2
+   * - the enable applied to each beat instead of each block
+     - drain then sideband, block 34: ``e`` without ``l``
+     - 1
+   * - ``SIDEBAND`` reset to 0
+     - workload, block 0: zero with the sideband on
+     - 11
+   * - ``ID`` without the revision number
+     - gaps: ``ID`` 0x0CDE0003
+     - 6
+
+The mutant check on the metal copy, run beside the first ECO runs and
+before the sign-off, catches 26
+of 30 drawn mutants (2 more proved equivalent) and 17 of 20 in control
+logic (1 more proved equivalent), the bar exactly, as in both other
+three-engine revisions (run slice3-metal-mutants). No drawn mutant fell in
+the new logic.
+
+Weaknesses:
+
+* The per-beat fault is caught by one write of the sweep in one run. The
+  write that splits a pair must land within a few cycles, and only the
+  sweep's one-cycle steps reach it.
+* The sweep predicts each beat 0 as one frame after the block three earlier,
+  which holds only at full rate, and stretches ``reg_clk``'s low phase for
+  up to about 50 ns to lock its phase.
+* The register reset run writes ``SIDEBAND`` to 0 before its first output
+  block, so it does not catch a reset value of 0; the other eleven runs do.
+* The unit benches of the output unit and the register port are written for
+  the two-engine RTL and are not run on the metal revision's, so its enable
+  and decode have no unit test.

@@ -1,7 +1,10 @@
 include = ["signoff/cde_slice3.limits.toml", "signoff/cde_slice3_feed_points.toml"]
 name = "cde_slice3_metal"
 design = "build/cde_slice3_metal/source/design.json"
-patience = 3
+# Synthesis of the patched RTL structures the estimator's pair products differently from the final revision's
+# netlist, which the layout carries, and their proof needs more time than the other designs' (run
+# slice3-metal-equiv-2: 78 registers undecided at 3).
+patience = 8
 
 [files]
 synth = "build/cde_slice3_metal/synth.v"

@@ -174,66 +174,81 @@ test-slice3-final: slice3-final slice3
 
 # METAL REVISION OF THE THREE-ENGINE SLICE
 # The ECO stage on the final revision's routed database, the gate on its log, its scan chains, the comparison of its
-# macros and grid with the final revision's, equivalence of its netlist and the sign-off command's function checks.
+# macros and grid with the final revision's and the sign-off command's function checks. Its synthesis and the
+# equivalence of its netlist run in make signoff, to keep CI near half an hour.
 .PHONY: test-slice3-metal
-test-slice3-metal: slice3-metal
+test-slice3-metal: slice3-metal-layout
 	$(SLICE3_METAL_MAKE) check-chains
 	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/8_final.log \
 	    $(SLICE3_METAL_DIR)/reports/metal_wiring.rpt
 	python3 checks/same_grid.py $(SLICE3_FINAL_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
-	$(SLICE3_METAL_MAKE) equiv-final
 	signoff run signoff/$(SLICE3_METAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/slice3_metal_function
 
 # SIGN-OFF
 # The whole sign-off of the six designs: the layouts to GDS from committed files, the comparison of the rebuilt
 # released layouts with their releases, the sign-off command in full on each, then the project's own checks. It
-# runs outside CI in two lanes side by side. The three-engine lane runs its three sign-offs one after the other
-# (up to 29.4 GB each at 6 jobs), with the release bars, and each records its figures into runs/signoff.csv in
-# turn. The two-engine lane runs beside it at fewer jobs and records nothing: its layouts equal release 1.2's, and
-# the sign-off's record check holds their figures to the file.
+# runs outside CI. Memory sets the schedule: a two-engine sign-off took up to 19.6 GB at 6 jobs and 18.4 GB at 4
+# (runs mem-slice-6 and mem-slice-4), a three-engine one up to 29.4 GB at 6, and the machine has 47 GB. So two
+# two-engine sign-offs may run side by side, or one beside the three-engine layouts, but no two-engine sign-off
+# beside a three-engine one. The three-engine sign-offs run last, one after the other, with the release bars. No
+# run here writes runs/signoff.csv: the command takes a record only in a run of its own, and every sign-off below
+# holds its design's figures to the committed file.
 SIGNOFF_FULL_JOBS ?= 6
-SIGNOFF_PAIRED_JOBS ?= 4
 RELEASED_LAYOUTS := runs/release_1.2_layouts.txt
 RELEASED_SLICE3_LAYOUT := runs/release_1.3_layouts.txt
 RELEASED_SLICE3_FINAL_LAYOUT := runs/release_1.4_layouts.txt
 
-.PHONY: signoff signoff-two-engines signoff-three-engines
+.PHONY: signoff signoff-two-engines signoff-slice-base signoff-slice-final signoff-slice-metal slice3-layouts \
+    signoff-three-engines
 signoff:
-	$(MAKE) -j 2 signoff-two-engines signoff-three-engines
+	$(MAKE) -j 2 signoff-two-engines slice3-layouts
+	$(MAKE) signoff-three-engines
 
+slice3-layouts: slice3 slice3-final slice3-metal
+
+# The base revision's sign-off runs beside the three-engine layouts, then the final and metal revisions' side by
+# side.
 signoff-two-engines: gds final metal
 	python3 checks/layout_digest.py check $(RELEASED_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
 	    $(FINAL_DESIGN)=$(FINAL_DIR)/8_final.def $(METAL_DESIGN)=$(METAL_DIR)/8_final.def
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_PAIRED_JOBS)
+	$(MAKE) signoff-slice-base
+	$(MAKE) -j 2 signoff-slice-final signoff-slice-metal
+
+signoff-slice-base:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS)
 	$(MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py $(LOG_DIR)/4_place.log $(LOG_DIR)/7_route.log $(LOG_DIR)/8_final.log \
 	    $(BUILD_DIR)/reports/route_wiring.rpt
-	signoff run signoff/$(FINAL_DESIGN).toml -j $(SIGNOFF_PAIRED_JOBS)
+
+signoff-slice-final:
+	signoff run signoff/$(FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS)
 	$(FINAL_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py $(FINAL_DIR)/logs/4_place.log $(FINAL_DIR)/logs/7_route.log $(FINAL_DIR)/logs/8_final.log \
 	    $(FINAL_DIR)/reports/route_wiring.rpt
 	python3 checks/same_grid.py $(BUILD_DIR)/8_final.def $(FINAL_DIR)/8_final.def
-	signoff run signoff/$(METAL_DESIGN).toml -j $(SIGNOFF_PAIRED_JOBS)
+
+signoff-slice-metal:
+	signoff run signoff/$(METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS)
 	$(METAL_MAKE) check-chains test-checks
 	python3 checks/flow_gate.py $(METAL_DIR)/logs/8_final.log $(METAL_DIR)/reports/metal_wiring.rpt
 	python3 checks/same_grid.py $(FINAL_DIR)/8_final.def $(METAL_DIR)/8_final.def
 
-signoff-three-engines: slice3 slice3-final slice3-metal
+signoff-three-engines: slice3-layouts
 	python3 checks/layout_digest.py check $(RELEASED_SLICE3_LAYOUT) $(SLICE3_DESIGN)=$(SLICE3_DIR)/8_final.def
 	python3 checks/layout_digest.py check $(RELEASED_SLICE3_FINAL_LAYOUT) \
 	    $(SLICE3_FINAL_DESIGN)=$(SLICE3_FINAL_DIR)/8_final.def
-	signoff run signoff/$(SLICE3_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release --record
+	signoff run signoff/$(SLICE3_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release
 	$(SLICE3_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_DESIGN) $(SLICE3_DIR)/logs/4_place.log $(SLICE3_DIR)/logs/7_route.log \
 	    $(SLICE3_DIR)/logs/8_final.log $(SLICE3_DIR)/reports/route_wiring.rpt
-	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release --record
+	signoff run signoff/$(SLICE3_FINAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release
 	$(SLICE3_FINAL_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_FINAL_DESIGN) $(SLICE3_FINAL_DIR)/logs/4_place.log \
 	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt \
 	    $(SLICE3_FINAL_DIR)/reports/port_eco_wiring.rpt
 	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
-	signoff run signoff/$(SLICE3_METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release --record
+	signoff run signoff/$(SLICE3_METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release
 	$(SLICE3_METAL_MAKE) check-chains test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/8_final.log \
 	    $(SLICE3_METAL_DIR)/reports/metal_wiring.rpt
