@@ -2019,7 +2019,7 @@ A two-engine sign-off was measured before the schedule was set:
    * - ``cde_slice`` (run mem-slice-4)
      - 4
      - 18.4 GB
-     - 61 minutes
+     - 63 minutes
    * - ``cde_slice3_final`` (signoff-27)
      - 6
      - 29.4 GB
