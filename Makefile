@@ -321,7 +321,7 @@ SLICE3_METAL_SOURCE := $(SLICE3_METAL_DIR)/source
 SLICE3_METAL_PATCHES := $(SLICE3_FINAL_PATCHES) eco/sideband.patch eco/sideband_bench.patch
 SLICE3_METAL_MAKE = $(MAKE) DESIGN=$(SLICE3_DESIGN) BUILD_DIR=$(SLICE3_METAL_DIR) SETTINGS=flow/cde_slice3_settings.tcl \
     FINISH_SCRIPT=flow/metal3_eco.tcl FINISH_START=$(SLICE3_FINAL_DIR)/8_final.odb \
-    STITCH_LOG=$(SLICE3_METAL_DIR)/logs/8_final.log NETLIST_FINAL=$(SLICE3_METAL_DIR)/checks/netlist/final_named.v \
+    STITCH_LOG=$(SLICE3_METAL_DIR)/logs/8_final.log EQUIV_NETLIST=$(SLICE3_METAL_DIR)/checks/netlist/final_named.v \
     TEST_ROOT=$(SLICE3_METAL_SOURCE) \
     FEED_POINTS=signoff/cde_slice3_feed_points.toml \
     RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(SLICE3_METAL_SOURCE)/design.json'))['files']))")"

@@ -1992,10 +1992,11 @@ Crossing
 ~~~~~~~~
 
 ``sideband_enable`` sits at the register port, about (128, 28) um, and
-``block_enable`` at the output unit, about (213, 87) um, 145 um apart as
-the router goes around the macros. The enable's inverse runs there on one
-flop-to-flop ``clk`` path through a spare ``BUFx2`` about every 50 um,
-two in all.
+``block_enable`` at the output unit, about (213, 87) um, 145 um apart
+(Manhattan). The enable's inverse runs there on one flop-to-flop ``clk``
+path through a spare ``BUFx2`` about every 50 um, two in all, on 174 um of
+routed wire with the local loads at the register port. The path keeps
++196 ps of setup in the flow (run slice3-metal-2).
 
 Release run
 ~~~~~~~~~~~

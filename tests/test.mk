@@ -101,8 +101,9 @@ $(NAMED_NETLIST): $(BUILD_DIR)/final.v checks/register_names.py
 	@mkdir -p $(dir $@)
 	python3 checks/register_names.py $< $(LOG_DIR)/8_final.log $@
 
-equiv-final: $(NETLIST_FINAL) $(BUILD_DIR)/synth.v
-	$(call prove_equivalence,$(CHECK_DIR)/equiv/final,$(NETLIST_FINAL),scan)
+EQUIV_NETLIST ?= $(NETLIST_FINAL)
+equiv-final: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	$(call prove_equivalence,$(CHECK_DIR)/equiv/final,$(EQUIV_NETLIST),scan)
 
 # CLOCK TREES
 check-clocks: $(BUILD_DIR)/8_final.odb checks/clock_report.tcl

@@ -1,0 +1,263 @@
+Metal revision of the three-engine slice
+========================================
+
+``cde_slice3_metal`` is ``cde_slice3_final`` with ``SIDEBAND`` (0x006), the
+enable of the estimator's words on ``out_side``, and ``ID`` 0x0CDE0103, made
+in the metal and via layers of the final revision's routed database of
+release 1.4 with its spare cells (plan, section "Metal revision at three
+engines"). It is the first fix that wires spare flops. The runs below
+decided its sources, its ECO stage, its checks and the release schedule.
+
+Layout runs used 8 threads and sign-off runs 6 jobs, except where a row
+says otherwise. Flow figures come from the ECO stage's own extraction;
+sign-off figures are the sign-off command's.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - outcome
+   * - slice3-metal-bench
+     - f346adf (working tree)
+     - the bench patch on the final revision's RTL, without
+       eco/sideband.patch
+     - 7 of 12 runs fail: ``ID`` 0x0CDE0003 in five, and in the drain and
+       core reset runs ``SIDEBAND`` reads 0 and blocks carry their words
+       with the sideband off
+   * - slice3-metal-faults
+     - f346adf (working tree)
+     - the four faults of the sign-off configuration
+     - ``PASS faults 4 of 4 items passed, 287 s``
+   * - slice3-metal-mutants
+     - f346adf (working tree)
+     - mutant check on the metal copy, beside the first ECO runs
+     - 26 of 30 (2 more proved equivalent) and 17 of 20 in control logic,
+       the bars exactly; no drawn mutant in the new logic
+   * - slice3-metal-1
+     - f346adf (working tree)
+     - first ECO stage on the final revision's routed database
+     - 27 spares wired, 0 router markers, 0 wiring faults; both register
+       port flops on one chain step, and the ``OR2`` for ``core_rdata[8]``
+       taken 54 um from its register (+43.5 ps setup)
+   * - slice3-metal-2
+     - 6de0571
+     - the read data gates taken nearest their registers, and a chain step
+       between two flops of the design for each spare flop
+     - flow setup +8.7 ps, hold +7.9 ps (both as the final revision's); the
+       fix's worst setup +77.2 ps (``core_rdata[8]``) and hold +33.5 ps
+       (``block_enable``); 0 spare buffers for hold; 0 router markers, 0
+       wiring faults; chains pass; same grid; 3.3 minutes
+   * - slice3-metal-quick
+     - 6de0571 (working tree)
+     - sign-off ``--only frozen,slack,electrical`` at 4 jobs
+     - frozen 4 of 4 (base layers, pins, pin order, outline), slack 36 of
+       36 (setup +11.35 ps, hold +7.49 ps), electrical 13 of 13
+   * - slice3-metal-equiv-1
+     - 6de0571 (working tree)
+     - the project's own equivalence of the routed netlist with the RTL
+     - no answer (exit 2) in 571 s: the three spare flops found no partner
+       by name. On a copy with the spare flops named after their registers
+       (checks/register_names.py): equivalent in 171 s
+   * - slice3-metal-equiv-2
+     - 6de0571 (working tree)
+     - sign-off ``--only equiv`` at patience 3, 4 jobs
+     - ERROR after 2,082 s: 78 of 26,766 registers undecided, all in the
+       estimators' pair products (``pair_real``, ``pair_imag`` bits 4 to
+       16 of each engine)
+   * - scan-chain-bad-1
+     - 6de0571 (working tree)
+     - the scan chain check on a copy of the routed DEF with two of the
+       spare flops renamed, so that chain 14 seems three flops long
+     - ``FAIL core chains are not balanced``, as it must
+   * - mem-slice-6, mem-slice-4
+     - 4d14921 (release 1.4 clone)
+     - whole sign-off of ``cde_slice`` at 6 and at 4 jobs, peak memory
+       sampled every 5 s
+     - 19.6 GB in 51 minutes and 18.4 GB in 63 minutes, exit 0
+   * - signoff-28
+     - f000cb9
+     - whole sign-off of the metal revision with ``--record``
+     - stopped after 8 minutes: the GDS had not been written, so drc and
+       lvs could not run
+
+The change in spare cells
+-------------------------
+
+The plan counted the gates by cell type against the clusters in reach
+before the script was written. The stage found the netlist's own terms by
+structure (the ``AO32`` of ``select_id``'s next state for the high address
+bits and the decode cycle, the ``AND2`` terms of ``EXECUTE`` and of a write
+in it, the ``OAI21`` of ``block_error[0]`` for the block's load, and the
+``OAI22`` of each ``out_side`` bit for the two beat selects) and wired 27
+spares (slice3-metal-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - cluster (place, um)
+     - function
+   * - 2 ``NAND2``, ``NOR2``, ``OR2``, ``INV``, ``AO22``, ``INV``
+     - 32 (115, 13)
+     - decode of 0x006, the enable's write and hold
+   * - ``INV``
+     - 33 (115, 37)
+     - ``access_addr[3]`` in true polarity, which the netlist lacks
+   * - 2 ``SDFH``, ``AOI22``, 2 ``NAND2``, ``INV``
+     - 88 (128, 28)
+     - ``select_sideband`` and ``sideband_enable`` with their next states
+   * - ``NAND2``, 2 ``NOR2``, ``OR2``
+     - 40 (139, 11)
+     - the read cycle, ``SIDEBAND`` and ``ID[8]`` into ``core_rdata``
+   * - ``NAND2``
+     - 41 (130, 38)
+     - ``select_sideband`` and ``sideband_enable`` for the read
+   * - ``OR2``
+     - 48 (164, 11)
+     - ``core_rdata[8]``'s new next state, 27 um from its register
+   * - ``BUFx2``, ``BUFx2``
+     - 49 (167, 39), 58 (189, 69)
+     - the crossing
+   * - ``SDFH``, ``AOI22``, ``INV``, ``AND2``, ``OR2``
+     - 67 (213, 87)
+     - ``block_enable`` and the two beat selects
+
+By type: 3 ``SDFHx1``, 6 ``NAND2x1``, 3 ``NOR2x1``, 4 ``OR2x2``, 1
+``AND2x2``, 5 ``INVx1``, 2 ``AOI22x1``, 1 ``AO22x1`` and 2 ``BUFx2`` used;
+199 ``SDFHx1``, 196 ``NAND2x1``, 199 ``NOR2x1``, 97 ``OR2x2``, 100
+``AND2x2``, 197 ``INVx1``, 99 ``AOI22x1``, 100 ``AO22x1`` and 200 ``BUFx2``
+left, with every ``XOR2``, ``AOI21`` and ``OAI21``. The picture shows them:
+
+.. image:: ../doc/images/cde_slice3_metal_spares.png
+
+In slice3-metal-1 the stage took every gate from the clusters nearest
+``select_id``, so the ``OR2`` of ``core_rdata[8]`` came from cluster 33, 54
+um from its register, and both register port flops went into the same
+chain step, the second beside the first. The read data gates now take the
+spares nearest their register, and a spare flop goes only between two flops
+of the design.
+
+Spare flops, chains and hold
+----------------------------
+
+``select_sideband`` and ``sideband_enable`` hang on ``clknet_leaf_54_clk``
+(the leaf of ``select_id``) and ``block_enable`` on ``clknet_leaf_64_clk``
+(the leaf of ``timing_take[0]``). Neither leaf clocks a port register; the
+stage checks that. Each flop's scan enable moved to its neighbours' scan
+enable net, and each went into a chain step between two flops of its leaf:
+
+.. code-block:: text
+
+   metal: spare_88_sdfhx1_0 on the chain between u_regport.u_core.block_count\[16\]$_DFFE_PP_ and u_regport.u_core.block_count\[19\]$_DFFE_PP_
+   metal: spare_88_sdfhx1_1 on the chain between u_regport.u_core.block_count\[17\]$_DFFE_PP_ and u_regport.u_core.block_count\[16\]$_DFFE_PP_
+   metal: spare_67_sdfhx1_0 on the chain between u_output.timing_take\[1\]$_DFF_P_ and u_output.timing_take\[2\]$_DFF_P_
+   scan: 26694 flops in 16 chains of 1771 1771 1771 1772 1771 1771 1771 1772 1771 1771 1771 1772 1771 1771 1775 122, with the metal revision's 3 spare flops
+
+All three steps are on chain 14, which grows from 1,772 to 1,775. The scan
+chain check counts the spare flops apart and passes
+(``scan: spare flops on the chains 0 ... 0 3 0``); on a copy in which two of
+them do not count as spares it fails (scan-chain-bad-1). The scan shift
+simulation passes all 16 chains with the new lengths (``PASS chain 14: 1775
+stages``), and the four-state run reads ``SIDEBAND`` after the resets.
+
+The two leaves lost their wires and were routed again with the new pins
+(27.9 and 35.2 um). Hold was timed on every data and scan pin that they
+capture, in both modes at FF: the worst was 15.5 ps before the change and
+15.7 ps after, so no pin fell under the 6 ps margin and no spare buffer was
+needed.
+
+.. list-table:: Paths the fix changed, flow extraction (ps)
+   :header-rows: 1
+
+   * - pin
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - ``core_rdata[0]/D``
+     - 177.5
+     - 154.6
+     - 39.4
+     - 51.4
+   * - ``core_rdata[8]/D``
+     - 151.5
+     - 77.2
+     - 39.4
+     - 67.6
+   * - ``out_side[0]/D``
+     - 159.6
+     - 148.9
+     - 28.7
+     - 28.7
+   * - ``out_side[23]/D``
+     - 201.4
+     - 190.8
+     - 16.7
+     - 18.1
+   * - ``out_start/D`` (shares the beat 0 term)
+     - 299.7
+     - 301.4
+     - 16.7
+     - 16.4
+   * - ``block_count[16]/SI`` (chain step after a spare flop)
+     - 539.3
+     - 476.0
+     - 21.9
+     - 45.9
+   * - ``timing_take[2]/SI`` (chain step after a spare flop)
+     - 550.3
+     - 532.7
+     - 17.4
+     - 23.5
+   * - ``select_sideband/D`` (spare)
+     -
+     - 323.4
+     -
+     - 40.2
+   * - ``sideband_enable/D`` (spare)
+     -
+     - 260.9
+     -
+     - 59.0
+   * - ``block_enable/D`` (spare, end of the crossing)
+     -
+     - 196.0
+     -
+     - 33.5
+
+The design's worst paths are untouched: flow setup +8.7 ps and hold +7.9 ps
+at every mode and corner, as in the final revision (the same probe on both
+databases).
+
+Equivalence
+-----------
+
+The sign-off command's equivalence check compares the routed netlist with
+the patched RTL synthesized anew. Synthesis is repeatable (the final
+revision's RTL gives its released netlist byte for byte), but any change to
+the RTL moves the structure of the whole netlist: the metal RTL gives
+126,535 cells against the final revision's 126,869, and an ``ID`` change
+alone gives 126,547. The estimators' pair products of the new synthesis
+differ from those that the layout carries, and at patience 3 the check left
+78 of their registers undecided (slice3-metal-equiv-2). The configuration
+now runs at patience 8. The project's own proof, on a copy of the netlist
+with the spare flops named after their registers, passes in 171 s
+(slice3-metal-equiv-1).
+
+Release schedule
+----------------
+
+The two-engine sign-off's peak, 19.6 GB at 6 jobs and 18.4 GB at 4
+(mem-slice-6, mem-slice-4), leaves too little beside a three-engine one at
+29.4 GB on the machine's 47 GB. ``make signoff`` therefore runs the
+two-engine sign-offs beside the three-engine layouts and beside each other,
+and the three-engine ones afterwards in turn with ``--release``, about 340
+minutes at the measured pace: within six hours, but not the five aimed at.
+The command refuses ``--record`` with ``--release``, so no run of
+``make signoff`` writes the record, and each design's figures are recorded
+in a run of their own.
