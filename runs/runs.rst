@@ -602,3 +602,123 @@ are not measured before the clock tree and routing.
      - 0
      - 31,951
      - three_engine_final (PASS)
+   * - slice3-metal-1
+     - f346adf (working tree)
+     - first ECO stage of the metal revision on cde_slice3_final's routed database
+     - +8.7 (flow)
+     - 0.0
+     - +7.9 (flow)
+     - 0
+     - 0 router markers
+     - 31,951
+     - three_engine_metal (read data gate 54 um from its register; both spare flops on one chain step)
+   * - slice3-metal-2
+     - 6de0571
+     - ECO stage with the read data gates nearest their registers, each spare flop between two flops of its leaf
+     - +8.7 (flow); the fix's worst +77.2
+     - 0.0
+     - +7.9 (flow); the fix's worst +33.5
+     - 0
+     - 0 router markers
+     - 31,951
+     - three_engine_metal
+   * - slice3-metal-quick
+     - 6de0571 (working tree)
+     - sign-off --only frozen,slack,electrical of the metal revision, 4 jobs
+     - +11.35
+     - 0.0
+     - +7.49
+     -
+     -
+     -
+     - three_engine_metal (frozen 4 of 4, electrical 13 of 13)
+   * - slice3-metal-equiv-1
+     - 6de0571 (working tree)
+     - own equivalence of the metal revision's routed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (no answer on the netlist as laid out; equivalent in 171 s on the named copy)
+   * - slice3-metal-equiv-2
+     - 6de0571 (working tree)
+     - sign-off --only equiv of the metal revision at patience 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (ERROR: 78 registers undecided)
+   * - mem-slice-6, mem-slice-4
+     - 4d14921 (release 1.4 clone)
+     - whole sign-off of cde_slice at 6 and 4 jobs, memory sampled
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (19.6 GB in 51 minutes, 18.4 GB in 63 minutes)
+   * - signoff-28
+     - f000cb9
+     - whole sign-off of the metal revision with --record
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (stopped after 8 minutes: no GDS)
+   * - signoff-29
+     - 052f185
+     - whole sign-off of the metal revision with --record
+     -
+     -
+     -
+     -
+     -
+     - 31,951
+     - three_engine_metal (cut off with the machine after 32 minutes; no verdict)
+   * - slice3-rebuild-1
+     - 052f185
+     - cde_slice3_final and the metal revision's ECO stage built anew into an empty build folder
+     - +8.7 (flow)
+     - 0.0
+     - +7.9 (flow)
+     - 0
+     - 0 router markers
+     - 31,951
+     - three_engine_metal (cde_slice3_final's routed DEF equals release 1.4's)
+   * - signoff-30
+     - 052f185
+     - whole sign-off of the metal revision, recorded
+     - +11.35
+     - 0.0
+     - +7.5 (func and shift, FF)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_metal (FAIL: equiv, 72 registers undecided; every other check passes)
+   * - slice3-metal-own-1
+     - 052f185
+     - own checks of the metal revision: chains, scan shift, four-state, equivalence of both netlists, clocks
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (all pass)
+   * - ci-052f185
+     - 052f185
+     - CI rehearsal in a clean clone with an empty HOME, four lanes
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (exit 0 in 22 minutes)

@@ -84,6 +84,41 @@ Runs
      - whole sign-off of the metal revision with ``--record``
      - stopped after 8 minutes: the GDS had not been written, so drc and
        lvs could not run
+   * - signoff-29
+     - 052f185
+     - whole sign-off of the metal revision with ``--record``, 6 jobs
+     - cut off with the machine after 32 minutes, every check that had
+       ended passing (lock to ir); no report; 33.3 GB in use at most
+   * - slice3-rebuild-1
+     - 052f185
+     - ``make slice3-metal-layout THREADS=8`` into an empty build folder:
+       ``cde_slice3`` floorplan, ``cde_slice3_final`` to GDS, the ECO stage
+     - 13 minutes; ``cde_slice3_final``'s routed DEF equals release 1.4's
+       (``LAYOUT DIGEST PASS``, 4 sections); the metal revision's patched
+       RTL synthesizes to the same 126,535 cells
+   * - signoff-30
+     - 052f185
+     - whole sign-off of the metal revision with ``--record``, 6 jobs
+     - ``SIGNOFF FAIL``: 29 passed, ``equiv`` failed (72 registers
+       undecided at patience 8); 70 minutes; machine memory in use at
+       most 34.8 GB with the own checks below beside it, and 40.9 GB in its
+       last 9 minutes, the equivalence proof alone, beside the CI
+       rehearsal; figures recorded
+   * - slice3-metal-own-1
+     - 052f185
+     - the project's own checks on the metal revision (``check-chains``,
+       ``test-checks``) at 4 threads, beside signoff-30
+     - chains pass, 16 chains shifted (chain 14: 1,775 stages), four-state
+       passes, both netlists equivalent to the patched RTL (38 s and 85 s),
+       clocks pass; under 3 minutes
+   * - ci-052f185
+     - 052f185
+     - ``.ci/run`` in a clean clone with an empty HOME, 4 threads and 4
+       sign-off jobs a lane; its first 9 minutes beside signoff-30's last
+       step, the equivalence proof on one core
+     - ``4 passed, 0 failed``, exit 0 in 22 minutes; at most 18.1 GB in use
+       after signoff-30 had ended; the fourth lane ran the metal
+       revision's ECO stage, chains, gate, grid and function checks
 
 The change in spare cells
 -------------------------
@@ -248,6 +283,106 @@ differ from those that the layout carries, and at patience 3 the check left
 now runs at patience 8. The project's own proof, on a copy of the netlist
 with the spare flops named after their registers, passes in 171 s
 (slice3-metal-equiv-1).
+
+Sign-off
+--------
+
+signoff-30 ran the whole sign-off of the metal revision at 052f185 with
+``--record`` on a build folder made anew from committed files
+(slice3-rebuild-1). Its report, shortened (signoff 1.6d):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 348 s
+   PASS  bench        16 of 16 items passed, 446 s
+   PASS  electrical   13 of 13 items passed, 521 s
+   PASS  slack        36 of 36 items passed, 527 s
+   PASS  ir           2 of 2 items passed, 1355 s
+   PASS  gatesim      24 of 24 items passed, 1452 s
+   PASS  drc          3 of 3 items passed, 2172 s
+   PASS  rtl          7 of 7 items passed, 2236 s
+   PASS  mutants      2 of 2 items passed, 2362 s
+   ERROR equiv        5 of 6 items passed, 4029 s
+           error registers: 72 of 26766 registers' next states are undecided: g_engine[0].u_engine.u_estimator.pair_imag[10], ...
+   PASS  faults       4 of 4 items passed, 204 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cde_slice3_metal (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, record
+
+The 72 undecided registers are bits 5 to 16 of ``pair_real`` and
+``pair_imag`` in each engine's estimator, 24 an engine: the same products
+as at patience 3 (78 registers, slice3-metal-equiv-2), so more patience
+decides few more. The rtl check, which compares the routed netlist with the
+RTL itself, proves 23,650 of 26,766 next states and finds no difference in
+64 random runs of 20,000 cycles for the rest, these products among them.
+The project's own proofs decide them: both the resynthesized netlist and
+the routed one (named copy) are equivalent to the patched RTL
+(slice3-metal-own-1). The item stands in ``signoff/pending`` with a reason
+that starts with ``tool:``, so the metal revision is not signed off; with
+the row, a later run ends OPEN at best, and ``--release`` refuses it.
+
+The other figures hold the targets:
+
+.. list-table:: ``cde_slice3_final`` (signoff-27, release 1.4) against its metal revision (signoff-30)
+   :header-rows: 1
+
+   * - figure
+     - ``cde_slice3_final``
+     - ``cde_slice3_metal``
+   * - setup slack, func, SS, TT, FF
+     - +11.0, +75.2, +109.1 ps
+     - +11.35, +75.2, +110.6 ps (``smp_data[44]`` to its port register)
+   * - hold slack, func, SS, TT, FF
+     - +21.1, +13.1, +6.0 ps
+     - +21.1, +13.1, +7.5 ps (``smp_data[21]`` at FF)
+   * - hold slack, shift, SS, TT, FF
+     - +18.1, +13.1, +6.0 ps
+     - +18.5, +13.1, +7.5 ps
+   * - setup slack, shift, SS
+     - +370.3 ps
+     - +370.3 ps
+   * - port registers of ``clk`` from the mean, SS, TT, FF (rule 33.3 ps)
+     - 12.1, 10.8, 10.5 ps
+     - 12.0, 10.7, 10.4 ps
+   * - static drop, VDD and VSS (at most 2.5%)
+     - 1.66%, 1.58%
+     - 1.66%, 1.58%
+   * - power on the workload (estimate)
+     - 207.3 mW
+     - 207.3 mW
+   * - synthesized cells (the sign-off command's count)
+     - 126,869
+     - 126,535, the patched RTL synthesized anew; the layout keeps the
+       final revision's cells
+   * - placed cells, SLVT share at placement
+     - 138,276, 15.5%
+     - the same cells: 0 added, removed, resized or moved
+   * - routed wire length
+     - 563,108 um
+     - 563,911 um (65 nets routed again)
+   * - timed endpoints
+     - 111,896
+     - 111,908
+   * - throughput in and out, per 1000 cycles
+     - 2250, 1800
+     - 2250, 1800
+   * - mutants, all modules and control logic
+     - 26 of 30, 17 of 20
+     - 26 of 30 (2 equivalent), 17 of 20 (1 equivalent)
+   * - electrical, port buffers
+     - 13 of 13
+     - 13 of 13 (``0 ports meet logic with no buffer or pad between``)
+   * - equivalence
+     - pass
+     - 72 registers undecided (pending, ``tool:``)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on equivalence alone
+
+The worst hold at FF moved by 1.5 ps on the same sample bus path, and the
+worst setup by 0.35 ps; the flow's own extraction gives the same figures
+before and after the change (+8.7 and +7.9 ps). Whether the command's
+figures moved with the 65 rerouted nets or between the command's versions
+of release 1.4 and now was not traced.
 
 Release schedule
 ----------------
