@@ -726,3 +726,5 @@ equivalence and ``ID`` 0x0CDE0103 were worked through and found sound.
      - Use a leaf that drives no port register. The ECO script refuses a
        leaf that clocks one.
      - the sign-off's clock and port register checks on the metal revision
+       (signoff-30: port registers 12.0 ps from the mean at SS, 0 of 119
+       over)

@@ -722,3 +722,23 @@ are not measured before the clock tree and routing.
      -
      -
      - three_engine_metal (exit 0 in 22 minutes)
+   * - slice3-rebuild-2
+     - 052f185
+     - cde_slice3 built anew into the same build folder
+     -
+     -
+     -
+     -
+     -
+     - 30,288
+     - three_engine_metal (routed DEF equals release 1.3's)
+   * - slice3-own-1
+     - 052f185
+     - own checks of the rebuilt cde_slice3 and cde_slice3_final, gate and grid of the metal revision
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (all pass)

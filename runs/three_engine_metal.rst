@@ -119,6 +119,21 @@ Runs
      - ``4 passed, 0 failed``, exit 0 in 22 minutes; at most 18.1 GB in use
        after signoff-30 had ended; the fourth lane ran the metal
        revision's ECO stage, chains, gate, grid and function checks
+   * - slice3-rebuild-2
+     - 052f185
+     - ``make slice3 THREADS=8`` into the same build folder, for the
+       final revision's frozen check and the release verdicts
+     - ``cde_slice3``'s routed DEF equals release 1.3's
+       (``LAYOUT DIGEST PASS``); 8 minutes
+   * - slice3-own-1
+     - 052f185
+     - the own checks that ``make signoff`` runs after each three-engine
+       sign-off, on the rebuilt ``cde_slice3`` and ``cde_slice3_final``
+       (floorplan and scan chain checks, scan shift, four-state,
+       equivalence of both netlists, clocks, gates, grid comparisons) and
+       the metal revision's gate and grid comparison, at 4 threads beside
+       the metal revision's ``--release`` run
+     - all pass, in 4 minutes
 
 The change in spare cells
 -------------------------

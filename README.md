@@ -17,7 +17,7 @@ The other five designs keep release 1.4's figures, from one `make -j2 signoff TH
 
 ## Changes since release 1.4
 
-The five released layouts are unchanged: `cde_slice3_final` rebuilt into an empty build folder at 052f185 gives release 1.4's routed DEF ([runs/release_1.4_layouts.txt](runs/release_1.4_layouts.txt), run slice3-rebuild-1), and `make signoff` now compares it too. The record is [runs/three_engine_metal.rst](runs/three_engine_metal.rst).
+Both three-engine layouts rebuilt from committed files at 052f185 equal their releases: `cde_slice3_final`'s routed DEF equals release 1.4's ([runs/release_1.4_layouts.txt](runs/release_1.4_layouts.txt), run slice3-rebuild-1), which `make signoff` now compares too, and `cde_slice3`'s equals release 1.3's (slice3-rebuild-2). The slice's three revisions were not rebuilt in this release; `make signoff` compares them with release 1.2's. The record is [runs/three_engine_metal.rst](runs/three_engine_metal.rst).
 
 - `cde_slice3_metal` (plan, section "Metal revision at three engines"; interface specification, section "Sideband enable" and the rows of "Where requests meet"; integration notes). `make slice3-metal` applies `eco/sideband.patch` and `eco/sideband_bench.patch` after the final revision's four patches on a copy. The output unit takes `enable` in the cycle in which it loads a block's two estimator words, so a block carries both words or zero on every beat, and the value queues advance whatever `enable` is. The core reset sets `enable` to 1 and the register reset leaves it alone.
 - The bench change was written from the interface specification and fails 7 of its 12 runs on `cde_slice3_final`'s RTL. It turns the sideband off for one block and for one frame with traffic running, times a write from the preceding `out_start` so that it lands between a block's load and its beat 1, reads `SIDEBAND` back and checks it after each reset. Four faults on the metal copy (the queue's take gated by `enable`, `enable` per beat, `SIDEBAND` reset to 0, `ID` without the revision) each fail it.
