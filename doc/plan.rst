@@ -2025,6 +2025,15 @@ A two-engine sign-off was measured before the schedule was set:
      - 6
      - 29.4 GB
      - 68 minutes
+   * - ``cde_slice3_metal`` (signoff-29, cut off after 32 minutes)
+     - 6
+     - 33.3 GB in use on the machine
+     -
+   * - ``cde_slice3_metal`` (signoff-31, ``--release``)
+     - 6
+     - 31.6 GB in use on the machine once own checks beside its first
+       12 minutes had ended
+     - 71 minutes
 
 The peaks are the sum over the run's processes, sampled every 5 s. Fewer
 jobs barely lower the peak, which comes from single large steps. A
@@ -2035,12 +2044,20 @@ about 39 GB and may. The schedule that ``make signoff`` enforces is:
 * all six layouts in two lanes, the two-engine ones first in theirs,
 * the base revision's sign-off beside the three-engine layouts,
 * the final and metal revisions' sign-offs side by side,
-* the three three-engine sign-offs one after the other with
-  ``--release``.
+* the three three-engine sign-offs one after the other, with
+  ``--release`` where nothing of the design is pending.
+
+The release bars refuse any pending row. The metal revision's equivalence
+item is pending (a limit of the command, signoff-30), so its sign-off in the
+release run is the normal one, as the slice's revisions keep theirs with
+their mutant row; its ``--release`` verdict was taken in a run of its own
+(signoff-31).
 
 At the measured pace that is about 30 + 52 + 52 + 3 x 68, or about 340
 minutes, within the six hours but not the five that were aimed at. The
-three-engine chain alone is 204 minutes and cannot share the machine with
+metal revision's sign-off took 70 and 71 minutes (signoff-30, signoff-31),
+most of it the equivalence proof that ends undecided. The three-engine
+chain alone is about 210 minutes and cannot share the machine with
 a two-engine sign-off. Running the three-engine sign-offs at more jobs is
 untried.
 

@@ -742,3 +742,13 @@ are not measured before the clock tree and routing.
      -
      -
      - three_engine_metal (all pass)
+   * - signoff-31
+     - 052f185
+     - whole sign-off of the metal revision with --release
+     - +11.35
+     - 0.0
+     - +7.5 (func and shift, FF)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_metal (FAIL: the pending equiv row, refused by the release bars; record 20 of 20)

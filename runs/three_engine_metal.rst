@@ -134,6 +134,14 @@ Runs
        the metal revision's gate and grid comparison, at 4 threads beside
        the metal revision's ``--release`` run
      - all pass, in 4 minutes
+   * - signoff-31
+     - 052f185
+     - whole sign-off of the metal revision with ``--release``, 6 jobs,
+       with the equivalence row pending
+     - ``SIGNOFF FAIL``: 30 passed (record 20 of 20, every figure as
+       signoff-30's), ``equiv`` failed on the pending row, which the
+       release bars refuse; 71 minutes; 31.6 GB in use at most once the
+       own checks beside its first 12 minutes had ended (38.6 GB with them)
 
 The change in spare cells
 -------------------------
@@ -332,8 +340,11 @@ RTL itself, proves 23,650 of 26,766 next states and finds no difference in
 The project's own proofs decide them: both the resynthesized netlist and
 the routed one (named copy) are equivalent to the patched RTL
 (slice3-metal-own-1). The item stands in ``signoff/pending`` with a reason
-that starts with ``tool:``, so the metal revision is not signed off; with
-the row, a later run ends OPEN at best, and ``--release`` refuses it.
+that starts with ``tool:``, so the metal revision is not signed off. The
+``--release`` run (signoff-31) printed the row as open and failed on it,
+with the same 72 registers and every other check passing; a normal run
+with the row ends OPEN at best. ``make signoff`` therefore gives the metal
+revision its normal run.
 
 The other figures hold the targets:
 
