@@ -2056,10 +2056,14 @@ their mutant row; its ``--release`` verdict was taken in a run of its own
 At the measured pace that is about 30 + 52 + 52 + 3 x 68, or about 340
 minutes, within the six hours but not the five that were aimed at. The
 metal revision's sign-off took 70 and 71 minutes (signoff-30, signoff-31),
-most of it the equivalence proof that ends undecided. The three-engine
-chain alone is about 210 minutes and cannot share the machine with
-a two-engine sign-off. Running the three-engine sign-offs at more jobs is
-untried.
+most of it the equivalence proof that ends undecided, and ``cde_slice3``'s
+and ``cde_slice3_final``'s sign-offs with ``--release`` took 39 and 37
+minutes when each ran alone (signoff-33, signoff-32). At those times the
+three-engine chain is about 150 minutes and the whole run about 285, under
+the five hours; this has not been measured in a release run. At release
+1.4's pace the three-engine chain is about 210 minutes. It cannot share
+the machine with a two-engine sign-off. Running the three-engine sign-offs
+at more jobs is untried.
 
 The command refuses ``--record`` together with ``--release``, since a
 release compares its figures with the record. No run of ``make signoff``

@@ -752,3 +752,23 @@ are not measured before the clock tree and routing.
      - 0
      - 31,951
      - three_engine_metal (FAIL: the pending equiv row, refused by the release bars; record 20 of 20)
+   * - signoff-32
+     - 052f185
+     - whole sign-off of cde_slice3_final with --release
+     - +11.0
+     - 0.0
+     - +6.0 (func and shift, FF)
+     - 0
+     - 0
+     - 31,951
+     - three_engine_metal (PASS with the release bars; record 20 of 20)
+   * - signoff-33
+     - 052f185
+     - whole sign-off of cde_slice3 with --release
+     - +12.1
+     - 0.0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 30,288
+     - three_engine_metal (PASS with the release bars; record 20 of 20)

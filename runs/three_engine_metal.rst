@@ -142,6 +142,21 @@ Runs
        signoff-30's), ``equiv`` failed on the pending row, which the
        release bars refuse; 71 minutes; 31.6 GB in use at most once the
        own checks beside its first 12 minutes had ended (38.6 GB with them)
+   * - signoff-32
+     - 052f185
+     - whole sign-off of ``cde_slice3_final`` with ``--release``, 6 jobs,
+       on its layout rebuilt in slice3-rebuild-1
+     - ``SIGNOFF PASS cde_slice3_final: 31 passed; not applicable:
+       antenna, rebuilt, levels``; record 20 of 20; setup +11.05 ps, hold
+       +5.97 ps (FF), as signoff-27; 37 minutes, 31.7 GB in use at most
+   * - signoff-33
+     - 052f185
+     - whole sign-off of ``cde_slice3`` with ``--release``, 6 jobs, on its
+       layout rebuilt in slice3-rebuild-2
+     - ``SIGNOFF PASS cde_slice3: 30 passed; not applicable: frozen,
+       antenna, rebuilt, levels``; record 20 of 20; setup +12.1 ps, hold
+       +6.2 ps (FF), as signoff-16 and signoff-26; 39 minutes, 26.7 GB in
+       use at most
 
 The change in spare cells
 -------------------------
@@ -405,10 +420,45 @@ The other figures hold the targets:
      - SIGNOFF FAIL on equivalence alone
 
 The worst hold at FF moved by 1.5 ps on the same sample bus path, and the
-worst setup by 0.35 ps; the flow's own extraction gives the same figures
-before and after the change (+8.7 and +7.9 ps). Whether the command's
-figures moved with the 65 rerouted nets or between the command's versions
-of release 1.4 and now was not traced.
+worst setup by 0.3 ps; the flow's own extraction gives the same figures
+before and after the change (+8.7 and +7.9 ps). The final revision's
+``--release`` run with the same command version (signoff-32) gives +11.05
+and +5.97 ps on the same paths, as signoff-27 did, so the change comes with
+the metal revision and not with the command. A comparison of the two routed
+DEFs finds 65 nets with other wiring, as the frozen check counts: the new
+nets, the ones whose pins the ECO moved, the spares' ties and the two clock
+leaves; no sample bus net and no other clock net is among them. The
+constraints place the sample bus's input delay at a mean clock arrival,
+which the sign-off command's helper computes; whether that mean takes in
+the three new clock sinks, and so accounts for the shift, was not traced.
+Both paths keep their margin.
+
+Release verdicts
+----------------
+
+``signoff run --release`` ran once on each three-engine design at 052f185,
+one after the other, on layouts built anew from committed files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - run
+     - verdict
+   * - ``cde_slice3``
+     - signoff-33
+     - SIGNOFF PASS, 30 checks passed, record 20 of 20
+   * - ``cde_slice3_final``
+     - signoff-32
+     - SIGNOFF PASS, 31 checks passed, record 20 of 20
+   * - ``cde_slice3_metal``
+     - signoff-31
+     - SIGNOFF FAIL: 30 checks passed, record 20 of 20, and ``equiv``
+       failed on its pending row, which the release bars refuse
+
+The slice's three two-engine revisions have their mutant row pending, so
+the release bars refuse them too; they were not run with ``--release``.
+These runs are not release 1.5's release run, which has not been run.
 
 Release schedule
 ----------------

@@ -11,7 +11,7 @@
 
 ![cde_slice3_final placement](doc/images/cde_slice3_final_placement.png)
 
-This is release 1.5 in progress, and release 1.5 itself is not made: its release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has not been run. **`cde_slice3_metal` is not signed off**: its whole sign-off at commit 052f185 (signoff-30, figures recorded in [runs/signoff.csv](runs/signoff.csv)) passes every check but equivalence, whose proof leaves 72 of the estimators' pair-product registers undecided; that item stands in [signoff/pending](signoff/pending) as a limit of the command, and the project's own equivalence proofs stand in.
+This is release 1.5 in progress, and release 1.5 itself is not made: its release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has not been run. **`cde_slice3_metal` is not signed off**: its whole sign-off at commit 052f185 (signoff-30, figures recorded in [runs/signoff.csv](runs/signoff.csv)) passes every check but equivalence, whose proof leaves 72 of the estimators' pair-product registers undecided; that item stands in [signoff/pending](signoff/pending) as a limit of the command, and the project's own equivalence proofs stand in. Its `signoff run --release` (signoff-31) fails on that open row alone, with every other check passing and every figure equal to the record. With the release bars, `signoff run --release` at the same commit gives **SIGNOFF PASS for `cde_slice3` (signoff-33) and `cde_slice3_final` (signoff-32)**, on layouts rebuilt from committed files that equal their releases, with every figure equal to the record.
 
 The other five designs keep release 1.4's figures, from one `make -j2 signoff THREADS=7 SIGNOFF_FULL_JOBS=6` from a clean checkout of commit 4d14921 with an empty build folder and an empty HOME, which ran to the end with exit 0 in 344 minutes (runs signoff-23 to signoff-27). **`cde_slice3` and `cde_slice3_final` are signed off: SIGNOFF PASS** there, with every check passing, so the requirements' job, the base and the final revision each signed off in the same outline and pins, is met at the planned size of three engines and 36 SRAMs. The slice's three revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 25 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons. The five survivors are the same in all three revisions and change no output that a port-level test can reach ([runs/function_checks.rst](runs/function_checks.rst)). The project's own checks pass on all six designs. The RTL is frozen at commit a63a02e; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
 
@@ -24,7 +24,7 @@ Both three-engine layouts rebuilt from committed files at 052f185 equal their re
 - The ECO stage (flow/metal3_eco.tcl) finds the netlist's own address, cycle and load terms by structure and wires 27 spares in `cde_slice3_final`'s routed database: 3 `SDFHx1`, 6 `NAND2x1`, 3 `NOR2x1`, 4 `OR2x2`, 1 `AND2x2`, 5 `INVx1`, 2 `AOI22x1`, 1 `AO22x1` and 2 `BUFx2` for the 174 um crossing of the enable level. 0 cells are added, removed, resized or moved, and 65 nets are routed again.
 - The first fix with spare flops: each takes its clock from a leaf of the branch whose logic it joins that clocks no port register, its scan enable from its neighbours, and a place in a chain step between two flops of its leaf. All three went into chain 14 (1,772 to 1,775 stages). The scan chain check counts spare flops apart for the balance rule, and the scan shift and four-state simulations count them. Hold on every pin of the two leaves was 15.5 ps before and 15.7 ps after the change, so no spare buffer was needed.
 - The equivalence tool pairs registers by name: the project's own proof of the routed netlist runs on a copy in which the spare flops carry their registers' names (checks/register_names.py).
-- `make signoff` covers six designs. From measured peaks (a two-engine sign-off 19.6 GB at 6 jobs, a three-engine one 29.4 to 33.3 GB) it runs the two-engine sign-offs beside the three-engine layouts and beside each other, then the three-engine sign-offs one after the other with `--release`. The command refuses `--record` with `--release`, so each design's figures come from a recorded run of its own.
+- `make signoff` covers six designs. From measured peaks (a two-engine sign-off 19.6 GB at 6 jobs, a three-engine one 29.4 to 33.3 GB) it runs the two-engine sign-offs beside the three-engine layouts and beside each other, then the three-engine sign-offs one after the other, with `--release` where nothing of the design is pending (not the metal revision, whose equivalence row is pending). The command refuses `--record` with `--release`, so each design's figures come from a recorded run of its own.
 - CI's fourth lane also runs the metal revision's ECO stage, scan chain check, gate, grid comparison and `--only lock,design,bench`; its synthesis and equivalence run in `make signoff`.
 - The plan says which designs rely on the sign-off command's electrical check for a port that the tree stage's repair may leave without its buffer: all but `cde_slice3_final`.
 - Review findings M3-1 to M3-7 are in [doc/design_review.rst](doc/design_review.rst), and the picture of the used spares is [doc/images/cde_slice3_metal_spares.png](doc/images/cde_slice3_metal_spares.png).
@@ -94,16 +94,16 @@ Closed:
 - the port left without its buffer by the tree stage's repair in `cde_slice3_final`, mended by an ECO stage on the routed database (flow/port_eco.tcl)
 - `cde_slice3_metal`, the sideband enable of release 1.5 in the metal and via layers of `cde_slice3_final`: base layers, pins, pin order and outline 0 changes (frozen check), macros and supply wiring the same, every target met in every mode and corner, 26 of 30 mutants, four faults caught, 0 DRC (signoff-30)
 - the first fix with spare flops: each on a leaf of its logic's branch that clocks no port register, in a chain step between two flops of that leaf, hold timed again on every pin of both leaves (15.5 ps before, 15.7 ps after), the scan chain check, scan shift and four-state simulations counting them
-- `cde_slice3_final` rebuilt from committed files into an empty build folder equals release 1.4's routed DEF (slice3-rebuild-1)
+- `cde_slice3_final` and `cde_slice3` rebuilt from committed files into an empty build folder equal release 1.4's and release 1.3's routed DEFs (slice3-rebuild-1, slice3-rebuild-2), and both pass the release bars: SIGNOFF PASS with `--release` (signoff-32, signoff-33)
 
 Open:
 - `cde_slice3_metal` is not signed off: its sign-off's equivalence check leaves 72 of 26,766 registers undecided at patience 8 (78 at 3), bits 5 to 16 of the estimators' pair products. Resynthesis of the patched RTL builds those multipliers in another structure than the final revision's netlist, which a metal-only layout must keep. The row stands in [signoff/pending](signoff/pending) as a limit of the command (`tool:`); the project's own proofs of the resynthesized and the routed netlist against the patched RTL pass in its place, and the command's rtl check passes with 64 random runs for those products
-- release 1.5's release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has not been run. At the measured pace it takes about 340 minutes: within the six hours that a release run may take on this machine, but not the five aimed at. The schedule and the memory figures behind it are in the plan, section "Metal revision at three engines"
-- `signoff run --release` had not ended on any design when this was written; the slice's three revisions have a pending row, so it refuses them, and they keep their normal run
+- release 1.5's release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has not been run. At release 1.4's pace it takes about 340 minutes, within the six hours that a release run may take on this machine but not the five aimed at; at the pace of this release's single three-engine sign-offs (37 to 71 minutes) about 285, not yet measured. The schedule and the memory figures behind it are in the plan, section "Metal revision at three engines"
+- `signoff run --release` ran on the three three-engine designs one at a time at 052f185 (signoff-31 to signoff-33), not in a release run: `cde_slice3` and `cde_slice3_final` pass, `cde_slice3_metal` fails on its pending equivalence row alone. The slice's three revisions have their mutant row pending, which the release bars refuse, so they keep their normal run
 - the mutant check of the slice's three revisions: 25 of 30 against a bar of 26, with the same five survivors. Directed cases, a longer proof time and equivalence proofs of two mutated designs did not replace a survivor; the reasons are in [runs/function_checks.rst](runs/function_checks.rst)
 - the tree stage's setup repair can remove a buffer that stands in for a port's own buffer; only `cde_slice3_final` has the ECO stage that mends it, and the other designs rely on the sign-off command's electrical check, which they pass
 - the placer draws the last stages of engines 0 and 2's estimators toward the output unit in the middle band (42% and 30% of their cells outside their own band); timing is met, and no region constraint was tried
-- the ECO stage's hold repair with spare buffers has run only in a probe with a raised margin (run metal-h): the metal revision of `cde_slice3` needed none
+- the ECO stage's hold repair with spare buffers has run only in a probe with a raised margin (run metal-h): the metal revision of `cde_slice3_final` needed none
 - the metal revision's bench finds the fault that applies `enable` to each beat with one write of the drain run's sweep only; its register reset run alone does not see `SIDEBAND` reset to 0 (the workload run does); the unit benches do not run on the metal revision's RTL
 - the metal bench sees a read that clears `STATUS` bit 1 in the same cycle as a set only where a block waits exactly one cycle, which the present frame timing gives; the register port's unit bench checks it directly
 - placed cells and power fell less than the hold buffers removed in release 1.1, and the final revision's routed wire length rose with the new chains (2.2% in 1.1, 1.7% more with the spares); neither was looked into further
@@ -118,7 +118,7 @@ make test
 runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then runs `cde_slice3_metal`'s ECO stage on that routed database with its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3_final`'s and `--only lock,design,bench`. A rehearsal of `.ci/run` in a clean clone of commit 052f185 with an empty HOME passed in 22 minutes on this machine (run ci-052f185), with 4 threads and 4 sign-off jobs a lane, at most 18.1 GB in use once a sign-off's last step beside it had ended. The other checks of the final and metal revisions and of the three-engine designs, the metal revision's synthesis and equivalence among them, run in `make signoff`.
 
 - `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan, with spare cells), `make metal` the metal revision (more patches on a copy of the final revision's sources, the ECO stage on the final revision's routed database, and the patched RTL synthesized for the equivalence checks), `make slice3` the three-engine slice (the patches in `derivative/` on a copy of the RTL and bench, laid out with `flow/cde_slice3_settings.tcl`), `make slice3-final` its final revision (the estimator's, the derivative's and both bench patches on a copy, laid out in `cde_slice3`'s floorplan, with the port buffer ECO as its last stage), `make slice3-metal` its metal revision (the patches in `eco/sideband*.patch` on a copy of the final revision's sources, the ECO stage on its routed database, and the patched RTL synthesized for the equivalence checks).
-- `make signoff` rebuilds the six designs from committed files, compares the slice's three routed DEFs with release 1.2's, `cde_slice3`'s with release 1.3's and `cde_slice3_final`'s with release 1.4's, runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' side by side, then the three three-engine designs one after the other with `--release`. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
+- `make signoff` rebuilds the six designs from committed files, compares the slice's three routed DEFs with release 1.2's, `cde_slice3`'s with release 1.3's and `cde_slice3_final`'s with release 1.4's, runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' side by side, then the three three-engine designs one after the other, `cde_slice3` and `cde_slice3_final` with `--release` and `cde_slice3_metal`, which has a pending row that the release bars refuse, without. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
 - `make handoff` writes, after `make signoff`, each of the six designs' hand-off views into `build/<design>/handoff/`: database, GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, setup and hold reports per mode and corner, the drop report and the pin order. The pin orders are committed as [doc/cde_slice_pins.csv](doc/cde_slice_pins.csv) and [doc/cde_slice3_pins.csv](doc/cde_slice3_pins.csv).
 - `make image`, `make slice3-image` and `make slice3-final-image` redraw the placement pictures, `make spare-image` the picture of the final revision's spare clusters and `make slice3-metal-spare-image` that of the spares the three-engine metal revision uses.
 
