@@ -772,3 +772,13 @@ are not measured before the clock tree and routing.
      - 0
      - 30,288
      - three_engine_metal (PASS with the release bars; record 20 of 20)
+   * - ci-7a98604
+     - 7a98604
+     - CI rehearsal in a clean clone with an empty HOME, four lanes, alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (exit 0 in 27 minutes)

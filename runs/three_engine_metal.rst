@@ -157,6 +157,11 @@ Runs
        antenna, rebuilt, levels``; record 20 of 20; setup +12.1 ps, hold
        +6.2 ps (FF), as signoff-16 and signoff-26; 39 minutes, 26.7 GB in
        use at most
+   * - ci-7a98604
+     - 7a98604
+     - ``.ci/run`` in a clean clone with an empty HOME, alone on the
+       machine, after the pending row and the record were committed
+     - ``4 passed, 0 failed``, exit 0 in 27 minutes; at most 26.0 GB in use
 
 The change in spare cells
 -------------------------

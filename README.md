@@ -115,7 +115,7 @@ Open:
 make test
 ```
 
-runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then runs `cde_slice3_metal`'s ECO stage on that routed database with its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3_final`'s and `--only lock,design,bench`. A rehearsal of `.ci/run` in a clean clone of commit 052f185 with an empty HOME passed in 22 minutes on this machine (run ci-052f185), with 4 threads and 4 sign-off jobs a lane, at most 18.1 GB in use once a sign-off's last step beside it had ended. The other checks of the final and metal revisions and of the three-engine designs, the metal revision's synthesis and equivalence among them, run in `make signoff`.
+runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then runs `cde_slice3_metal`'s ECO stage on that routed database with its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3_final`'s and `--only lock,design,bench`. Rehearsals of `.ci/run` in clean clones with an empty HOME, with 4 threads and 4 sign-off jobs a lane, passed on this machine: commit 052f185 in 22 minutes (run ci-052f185, its first 9 minutes beside a sign-off's last, one-core step) and commit 7a98604, whose later changes are the pending row, the record and documents, in 27 minutes alone, with at most 26.0 GB in use (run ci-7a98604). The other checks of the final and metal revisions and of the three-engine designs, the metal revision's synthesis and equivalence among them, run in `make signoff`.
 
 - `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan, with spare cells), `make metal` the metal revision (more patches on a copy of the final revision's sources, the ECO stage on the final revision's routed database, and the patched RTL synthesized for the equivalence checks), `make slice3` the three-engine slice (the patches in `derivative/` on a copy of the RTL and bench, laid out with `flow/cde_slice3_settings.tcl`), `make slice3-final` its final revision (the estimator's, the derivative's and both bench patches on a copy, laid out in `cde_slice3`'s floorplan, with the port buffer ECO as its last stage), `make slice3-metal` its metal revision (the patches in `eco/sideband*.patch` on a copy of the final revision's sources, the ECO stage on its routed database, and the patched RTL synthesized for the equivalence checks).
 - `make signoff` rebuilds the six designs from committed files, compares the slice's three routed DEFs with release 1.2's, `cde_slice3`'s with release 1.3's and `cde_slice3_final`'s with release 1.4's, runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' side by side, then the three three-engine designs one after the other, `cde_slice3` and `cde_slice3_final` with `--release` and `cde_slice3_metal`, which has a pending row that the release bars refuse, without. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
@@ -131,7 +131,7 @@ runs what CI runs, in four lanes side by side. The layout lane builds the base a
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification with floorplan, clocks, power grid, budgets, RTL freeze, the final revision, the spare cells, the metal revision, the three-engine slice and its final drop
+- [doc/plan.rst](doc/plan.rst): the specification with floorplan, clocks, power grid, budgets, RTL freeze, the final revision, the spare cells, the metal revision, the three-engine slice, its final drop and its metal revision with the release schedule
 - [doc/interface.rst](doc/interface.rst): ports, register map, the sideband format and what happens where requests meet
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip
