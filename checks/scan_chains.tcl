@@ -18,10 +18,20 @@ proc fail {message} {
 }
 
 # SCAN CHAINS
-set plain [lmap inst [$block getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} { $inst } else continue
-}]
+# Only the register reset's two synchronizer flops, which clear asynchronously, may stay plain.
+set plain {}
+set clearing {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF} $master]} continue
+    if {[string match DFFASRHQN* $master] && [string match u_register_reset* [$inst getName]]} {
+        lappend clearing $inst
+    } else {
+        lappend plain $inst
+    }
+}
 if {[llength $plain]} { fail "[llength $plain] flops have no scan twin" }
+if {[llength $clearing] != 2} { fail "[llength $clearing] register reset flops with a clear, not 2" }
 set flops {}
 set spares 0
 foreach inst [$block getInsts] {

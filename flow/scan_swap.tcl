@@ -29,10 +29,20 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
+# The register reset's two synchronizer flops clear asynchronously, and the kit has no scan flop with a clear,
+# so they stay off the chains. Any other flop without a twin is an error.
 set left {}
+set kept {}
 foreach inst [$block getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} { lappend left [$inst getName] }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF} $master]} continue
+    if {[string match DFFASRHQN* $master] && [string match u_register_reset* [$inst getName]]} {
+        lappend kept [$inst getName]
+    } else {
+        lappend left [$inst getName]
+    }
 }
 if {[llength $left]} { error "scan: [llength $left] flops have no scan twin, such as [lindex $left 0]" }
+puts "scan: [llength $kept] flops with an asynchronous clear kept off the chains"
 
 save_checkpoint 2_scan

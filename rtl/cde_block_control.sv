@@ -1,4 +1,6 @@
 // Block queue, frame schedule, in-flight count and clock enable of one engine.
+// Every engine's clock enable follows the same group activity, so all
+// engines start and stop at the same frame ends and keep one frame phase.
 module cde_block_control (
   input  logic       clk,
   input  logic       rst,
@@ -12,7 +14,9 @@ module cde_block_control (
   output logic [1:0] frame_slot,
   output logic       busy,
   output logic       waiting,
-  output logic       running
+  output logic       running,
+  output logic       active,          // a block is waiting or in flight
+  input  logic       group_active     // some engine's block is waiting or in flight
 );
 
   localparam int FRAME_LENGTH = 320;
@@ -75,10 +79,13 @@ module cde_block_control (
   // FRAME SCHEDULE
   // The engine stops only at the end of a frame, holding phase 319, so the
   // first edge after a wake starts a frame and the pipeline never sees a
-  // frame cut short.
+  // frame cut short. It runs while any engine has a block waiting or in
+  // flight, so an engine with nothing of its own runs empty frames beside
+  // the others rather than falling out of step with them.
   logic idle;
 
   assign idle = (in_flight == 4'd0) & (queue_count == 2'd0);
+  assign active = ~idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -98,7 +105,7 @@ module cde_block_control (
       run <= 1'b0;
     end
     else begin
-      run <= (run & ~phase_before_end) | ~idle;
+      run <= (run & ~phase_before_end) | group_active;
     end
   end
 

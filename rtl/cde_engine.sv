@@ -21,7 +21,9 @@ module cde_engine (
   output logic [63:0] coef_rdata,
   output logic        busy,
   output logic        waiting,
-  output logic        running
+  output logic        running,
+  output logic        active,          // a block of this engine is waiting or in flight
+  input  logic        group_active     // some engine's block is waiting or in flight
 );
 
   // BLOCK CONTROL
@@ -44,7 +46,9 @@ module cde_engine (
     .frame_slot    (frame_slot),
     .busy          (busy),
     .waiting       (waiting),
-    .running       (running)
+    .running       (running),
+    .active        (active),
+    .group_active  (group_active)
   );
 
   // CLOCK GATES

@@ -1,5 +1,12 @@
-// Reset synchronizer with a four-cycle hold and a synchronous active-high output.
-module cde_reset_sync (
+// Reset synchronizer with a four-cycle hold and an active-high output.
+// With ASYNC_ASSERT the two synchronizer flops clear as soon as the input
+// falls, so the output asserts at once and the logic behind it is reset on
+// the first clock edge after the fall; it still releases through the
+// synchronizer and the hold. Without it the output asserts on the third edge
+// after the fall.
+module cde_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_async,
   output logic rst
@@ -11,14 +18,28 @@ module cde_reset_sync (
   logic reset_out;
 
   // SYNCHRONIZER
-  always_ff @(posedge clk) begin
-    capture <= rst_n_async;
-    settled <= capture;
+  if (ASYNC_ASSERT) begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n_async) begin
+      if (!rst_n_async) begin
+        capture <= 1'b0;
+        settled <= 1'b0;
+      end
+      else begin
+        capture <= rst_n_async;
+        settled <= capture;
+      end
+    end
+  end
+  else begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      capture <= rst_n_async;
+      settled <= capture;
+    end
   end
 
   // HOLD
   // A low settled value clears the whole hold chain at once, so the reset
-  // asserts two cycles after the input falls and never releases early.
+  // never releases early.
   always_ff @(posedge clk) begin
     hold[0] <= settled;
     hold[1] <= settled & hold[0];
@@ -26,6 +47,11 @@ module cde_reset_sync (
     reset_out <= ~(settled & hold[2]);
   end
 
-  assign rst = reset_out;
+  if (ASYNC_ASSERT) begin : g_async_output
+    assign rst = reset_out | ~settled;
+  end
+  else begin : g_sync_output
+    assign rst = reset_out;
+  end
 
 endmodule

@@ -34,7 +34,11 @@ module cde_slice #(
     .rst         (rst)
   );
 
-  cde_reset_sync u_register_reset (
+  // The register reset asserts at once, so that no access that it cuts is
+  // acknowledged after reg_rst_n has fallen.
+  cde_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_register_reset (
     .clk         (reg_clk),
     .rst_n_async (reg_rst_n),
     .rst         (reg_rst)
@@ -83,6 +87,8 @@ module cde_slice #(
   logic [63:0]               coef_wdata;
   logic [NUM_ENGINES-1:0]    coef_done;
   logic [63:0]               coef_rdata [NUM_ENGINES];
+  logic [NUM_ENGINES-1:0]    engine_active;
+  logic                      group_active;
   logic [NUM_ENGINES-1:0]    engine_busy;
   logic [NUM_ENGINES-1:0]    engine_waiting;
   logic [NUM_ENGINES-1:0]    engine_running;
@@ -110,9 +116,16 @@ module cde_slice #(
       .coef_rdata      (coef_rdata[engine]),
       .busy            (engine_busy[engine]),
       .waiting         (engine_waiting[engine]),
-      .running         (engine_running[engine])
+      .running         (engine_running[engine]),
+      .active          (engine_active[engine]),
+      .group_active    (group_active)
     );
   end
+
+  // ENGINE SCHEDULE
+  // The engines run and stop together, so that their frames stay in step
+  // and the output unit reads each block before its engine writes over it.
+  assign group_active = |engine_active;
 
   // OUTPUT UNIT
   // The engines return a FIFO word three cycles after the read request.

@@ -69,11 +69,6 @@ fails = "bench"
 
 # STRUCTURE
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the tree stage puts where a scan chain steps to a clock branch arriving later than the step's hold margin; they open on the launching clock's low phase"
-
-[[allow]]
 what = "constant_output"
 names = ["out_side"]
 reason = "the three-engine slice has the base revision's function, whose sideband is tied to zero"
@@ -88,8 +83,8 @@ reason = "asynchronous core reset, synchronized by cde_reset_sync"
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_register_reset.capture"]
-reason = "asynchronous register-port reset, synchronized by cde_reset_sync"
+to = ["u_register_reset.capture", "u_register_reset.settled"]
+reason = "asynchronous register-port reset into cde_reset_sync, whose two flops it also clears at once"
 
 [[crossing]]
 scheme = "synchroniser"

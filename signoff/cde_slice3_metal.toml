@@ -102,8 +102,8 @@ reason = "asynchronous core reset, synchronized by cde_reset_sync"
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_register_reset.capture"]
-reason = "asynchronous register-port reset, synchronized by cde_reset_sync"
+to = ["u_register_reset.capture", "u_register_reset.settled"]
+reason = "asynchronous register-port reset into cde_reset_sync, whose two flops it also clears at once"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,6 +1,8 @@
 // Unit bench of the register port with behavioural engine coefficient RAMs.
 `timescale 1ns / 1ps
-module regport_tb;
+module regport_tb #(
+  parameter bit REGISTER_ASYNC_ASSERT = 1'b1
+);
 
   localparam int NUM_ENGINES = 2;
   localparam logic [31:0] ID_VALUE = 32'h0CDE_0000 | 32'(NUM_ENGINES);
@@ -52,7 +54,9 @@ module regport_tb;
     .rst         (rst)
   );
 
-  cde_reset_sync u_register_reset (
+  cde_reset_sync #(
+    .ASYNC_ASSERT (REGISTER_ASYNC_ASSERT)
+  ) u_register_reset (
     .clk         (reg_clk),
     .rst_n_async (reg_rst_n),
     .rst         (reg_rst)
@@ -315,6 +319,169 @@ module regport_tb;
         end
       end
     end
+  endtask
+
+  // CUT ACCESS CHECKS
+  // From the fall of reg_rst_n until the next access is acknowledged, the
+  // only acknowledge allowed is one launched on the edge before the fall.
+  // The next access is accepted at the earliest on the first edge that sees
+  // reg_rst low, and its acknowledge leaves three edges later at the earliest.
+  logic        cut_watch = 0;
+  logic [31:0] cut_rdata;
+  int          cut_edges;
+  int          cut_release_edge;
+
+  always @(posedge reg_clk) begin
+    if (cut_watch) begin
+      cut_edges++;
+      if (cut_release_edge == 0 && !reg_rst) begin
+        cut_release_edge = cut_edges;
+      end
+      if (reg_ack === 1'b1 && cut_edges > 1) begin
+        if (!reg_req) begin
+          fail("acknowledge with no request after a register reset");
+        end
+        else if (cut_release_edge == 0 || cut_edges - 1 < cut_release_edge + 3) begin
+          fail("acknowledge of an access cut by a register reset");
+        end
+        else begin
+          cut_watch = 0;
+        end
+      end
+      if (cut_watch && reg_rdata !== cut_rdata) begin
+        fail("reg_rdata changed before the acknowledge after a register reset");
+      end
+    end
+  end
+
+  // Presents an access and cuts it with a reg_rst_n pulse that falls
+  // fall_delay after the edge fall_edge edges past the one that first samples
+  // reg_req, or after the edge that launches its acknowledge when fall_edge
+  // is negative. The host drops reg_req on the first edge after the fall and
+  // returns as reg_rst_n rises.
+  task automatic cut_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input int fall_edge, input real fall_delay, input real low_time,
+                            output logic acknowledged, output logic [31:0] rdata);
+    @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    acknowledged = 1'b0;
+    rdata = 'x;
+    @(posedge reg_clk);
+    if (fall_edge < 0) begin
+      @(posedge reg_ack);
+    end
+    repeat (fall_edge) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        fail("access acknowledged before its register reset");
+      end
+      @(posedge reg_clk);
+    end
+
+    #(fall_delay);
+    cut_rdata = reg_rdata;
+    cut_edges = 0;
+    cut_release_edge = 0;
+    cut_watch = 1'b1;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        #(low_time);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        @(negedge reg_clk);
+        if (reg_ack === 1'b1) begin
+          acknowledged = 1'b1;
+          rdata = reg_rdata;
+        end
+        @(posedge reg_clk);
+        #0.2;
+        reg_req = 1'b0;
+      end
+    join
+  endtask
+
+  // Cuts one access of the given kind, presents the next one as reg_rst_n
+  // rises and checks it and a few after it.
+  task automatic cut_trial(input int kind, input int next_kind, input int fall_edge,
+                           input real fall_delay, input real low_time);
+    logic        write_access;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] expected;
+    logic        acknowledged;
+    logic [31:0] cut_data;
+    logic [31:0] data;
+    logic [31:0] value;
+    int          m;
+
+    m = random_word() % 256;
+    wdata = random_word();
+    case (kind)
+      0: {write_access, addr, expected} = {1'b0, 12'h000, ID_VALUE};
+      1: {write_access, addr, expected} = {1'b0, 12'h005, reference_scratch};
+      2: {write_access, addr, expected} = {1'b1, 12'h005, 32'b0};
+      3: {write_access, addr, expected} = {1'b0, 12'h801 + 12'(2 * m), reference_coef[m][63:32]};
+      default: {write_access, addr, expected} = {1'b1, 12'h801 + 12'(2 * m), 32'b0};
+    endcase
+    cut_access(write_access, addr, wdata, fall_edge, fall_delay, low_time, acknowledged, cut_data);
+
+    // Next access at the rise
+    if (next_kind == 0) begin
+      expect_read(12'h000, ID_VALUE, "ID first after a cut access");
+    end
+    else if (next_kind == 1) begin
+      if (kind == 2) begin
+        alternate_scratch = reference_scratch;
+        reference_scratch = wdata;
+        uncertain_scratch = !acknowledged;
+      end
+      check_scratch("SCRATCH first after a cut access");
+    end
+    else begin
+      value = random_word();
+      access(1'b1, 12'h005, value, data);
+      checks++;
+      if (data !== 32'b0) begin
+        fail($sformatf("SCRATCH write first after a cut access acknowledged with %h", data));
+      end
+      reference_scratch = value;
+      uncertain_scratch = 0;
+    end
+    cut_watch = 0;
+
+    // Cut access itself
+    if (acknowledged) begin
+      checks++;
+      if (cut_data !== expected) begin
+        fail($sformatf("access to %h acknowledged before its register reset with %h, expected %h",
+                       addr, cut_data, expected));
+      end
+    end
+    if (kind == 2 && next_kind == 0) begin
+      alternate_scratch = reference_scratch;
+      reference_scratch = wdata;
+      uncertain_scratch = !acknowledged;
+      check_scratch("SCRATCH write cut by a register reset");
+    end
+    if (kind == 4) begin
+      alternate_coef[m] = reference_coef[m];
+      reference_coef[m] = {wdata, staging};
+      uncertain_coef[m] = !acknowledged;
+      check_coef(m, "coefficient write cut by a register reset");
+    end
+
+    // Following accesses
+    value = random_word();
+    write(12'h005, value);
+    expect_read(12'h005, value, "SCRATCH after a cut access");
+    reference_scratch = value;
+    expect_read(12'h000, ID_VALUE, "ID after a cut access");
   endtask
 
   // SEQUENCE
@@ -645,6 +812,25 @@ module regport_tb;
     #0.2;
     expect_read(12'h004, 32'd6, "BLOCK_COUNT after register reset");
     phase_end("regport_register_reset_core_kept");
+
+    // REGISTER RESET OF TWO CYCLES CUTTING AN ACCESS
+    // The pulse falls 1 ns after the edge that first samples reg_req and
+    // rises between the second and third edges after the fall.
+    phase_begin();
+    for (int trial = 0; trial < 45; trial++) begin
+      cut_trial(trial % 5, (trial / 5) % 3, 0, 1.0, 8.02);
+    end
+    check_engines_agree();
+    phase_end("regport_register_reset_cut_short");
+
+    // LONGER REGISTER RESET CUTTING AN ACCESS
+    phase_begin();
+    for (int trial = 0; trial < 60; trial++) begin
+      cut_trial(random_word() % 5, random_word() % 3, (trial / 3) % 5 - 1, 0.3 + 0.7 * (trial % 3),
+                16.0 + (random_word() % 4) * 3.3);
+    end
+    check_engines_agree();
+    phase_end("regport_register_reset_cut_long");
 
     // CORE RESET CLEARS CORE REGISTERS AND KEEPS COEFFICIENTS
     phase_begin();
