@@ -106,9 +106,10 @@ outputs see up to 4 fF.
 * Input delay 1.6 ns and output delay 1.6 ns, both from the mean clock
   arrival of ``reg_clk`` at the port's registers.
 * The host holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``
-  until it samples ``reg_ack`` high. An access takes about 5 ``reg_clk``
-  cycles, and a coefficient access also waits for a free cycle of the
-  coefficient RAM.
+  until it samples ``reg_ack`` high. Outside resets, the host samples
+  ``reg_ack`` on the fourth or fifth rising edge of ``reg_clk`` after the one
+  that first samples ``reg_req``, and a coefficient access up to two edges
+  later.
 * Coefficient writes are broadcast to every engine and acknowledged only
   after they have landed in all of them.
 
@@ -127,8 +128,8 @@ Clocks, resets and scan
   tester must pulse both clocks while shifting. Each chain shifts one bit on
   each rising edge. The ``clk`` chains hold 1,092 or 1,093 flops in the base
   revision and 1,204 or 1,205 in the final and metal revisions, and the
-  ``reg_clk`` chain 122 in all three. The spare flops of the final and metal
-  revisions are on no chain. A few steps that cross to a later clock branch pass
+  ``reg_clk`` chain 120 in all three. The spare flops of the final and metal
+  revisions are on no chain. A step that crosses to a later clock branch can pass
   through a lockup latch (``scan_lockup_*``) that opens while the launching
   clock is low. It adds no bit, but each shift clock must stay low for at
   least 100 ps so that the latch passes its data before the next rising
@@ -269,7 +270,7 @@ of its own, and is not pin compatible with ``cde_slice``.
 The chip rules of the sections above hold unchanged: the port budgets and
 drivers, the feed points at most 20 um apart and at most 10 um from each
 strap end, the register port and the resets. The scan chains keep the
-16 scan pins. Chains 0 to 14 hold 1,605 or 1,606 flops and chain 15 the 122
+16 scan pins. Chains 0 to 14 hold 1,605 or 1,606 flops and chain 15 the 120
 ``reg_clk`` flops, with the same lockup latches and shift clock rules. The
 spare flops are on no chain. ``make slice3`` builds it and ``make handoff``
 writes its views into ``build/cde_slice3/handoff``, as for the slice's

@@ -249,6 +249,11 @@ Special cases:
 Register port
 -------------
 
+``reg_clk`` runs at 250 MHz whenever an access is outstanding or
+``reg_rst_n`` is low, and may stop otherwise. Other frequencies are not
+supported, because the delay after a core reset before the core takes a
+request is sized for this clock.
+
 Handshake
 ~~~~~~~~~
 
@@ -263,9 +268,10 @@ in which ``reg_ack`` is high.
 Every access is carried into the core clock domain with a four-phase
 handshake through two-stage synchronizers, performed there and acknowledged
 back. The address, write data and coefficient staging registers are held
-stable on the ``reg_clk`` side while they are crossed. An access to a register
-takes about 5 ``reg_clk`` cycles; a coefficient access also waits for a free
-cycle of the coefficient RAM.
+stable on the ``reg_clk`` side while they are crossed. Outside resets, the
+host samples ``reg_ack`` on the fourth or fifth rising edge of ``reg_clk``
+after the one that first samples ``reg_req``, and a coefficient access up to
+two edges later.
 
 Register map
 ~~~~~~~~~~~~
@@ -291,7 +297,8 @@ Register map
      - 0
      - ``[0]`` busy: a block is in flight in some engine; ``[1]`` block
        complete and waiting (sticky in the metal revision, see below);
-       ``[2]`` some engine clock running
+       ``[2]`` some engine clock running. Bit 2 reads 0 after a core reset
+       until a block arrives, and coefficient accesses do not set it.
    * - 0x002
      - ``ERRORS``
      - RW1C
@@ -398,10 +405,11 @@ Where requests meet
      - the read returns bit 1 as it stood before that cycle and the bit
        stays set (set wins)
    * - ``STATUS`` read pending across a core reset (metal revision)
-     - the reset clears bit 1, and the read is performed after the reset, so
-       it returns 0 unless a block has waited since; if the acknowledge of
-       a read already performed was crossing, the host gets that read's value
-       instead (see the core reset rows below)
+     - the reset clears bit 1. A read that the core performs after the reset
+       returns 0 unless a block has waited since the reset. A read that the
+       core performed before the reset and does not repeat returns the value
+       that it read then (see the row on a core reset while an access is
+       pending)
    * - ``STATUS`` read cut off by a register reset (metal revision)
      - if the read had reached the core, bit 1 is cleared there although no
        acknowledge returns; the event is not reported again
@@ -429,18 +437,21 @@ Where requests meet
        flight and partly received are lost and never sent; coefficient RAM
        contents are kept
    * - core reset while an access is pending
-     - the access waits and is performed once the core reset ends (a write
-       lands, a read returns the value after the reset), then acknowledged; an
-       access already performed and not yet acknowledged is performed again
-   * - core reset within about one ``reg_clk`` cycle after the core has
-       performed an access
-     - the acknowledge may already be crossing, and the host then completes
-       with the result from before the reset; the access is not repeated. The
-       order of the two is not defined across the asynchronous clocks
+     - an access that the core has not yet performed when the reset acts is
+       performed once the reset ends (a write lands, a read returns the value
+       after the reset) and then acknowledged. An access that it has
+       performed completes with its result from before the reset and is not
+       repeated, unless the reset acts within one ``reg_clk`` cycle of the
+       perform, in which case it may be performed again after the reset
    * - register reset (``reg_rst_n``) with an access pending
-     - the access is not acknowledged; if it had reached the core it still
-       completes there (a write lands); the first access after the reset is
-       taken once that handshake has returned to idle
+     - the access is never acknowledged after ``reg_rst_n`` has fallen, and
+       ``reg_rdata`` keeps its value. If the access had reached the core, it
+       still completes there (a write lands). An acknowledge that the port
+       launched on the edge before ``reg_rst_n`` fell belongs to an access
+       acknowledged before the reset, and the host may see it on the next
+       edge. The first access after the reset ends completes normally with
+       its own data, once the cut access's handshake with the core has
+       returned to idle
    * - register reset during traffic
      - no effect on samples, blocks or the output bus
    * - either reset: first access after it ends
@@ -456,13 +467,23 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
 synchronized in its own domain by two flip-flops and then held for four more
 cycles of that clock, so the shortest pulse that is always seen is two cycles
-of its clock (1.4 ns for ``rst_n``, 8 ns for ``reg_rst_n``). The core reset
-acts after about 3 cycles and ends 6 cycles after ``rst_n`` rises. While it is
-asserted every clock gate is on, so a stopped engine is reset too. Neither
-port accepts a transfer while its logic is in reset. Sample beats are taken
-from the eighth rising edge of ``clk`` after ``rst_n`` rises; earlier beats are
-dropped without an error. A register request waits until both resets have
-ended.
+of its clock (1.4 ns for ``rst_n``, 8 ns for ``reg_rst_n``).
+
+The core reset acts on the fourth rising edge of ``clk`` after ``rst_n``
+falls. From then on every ``out_*`` port is zero until the first block after
+the reset. The core reset ends 6 cycles after ``rst_n`` rises. While it is asserted every clock gate is
+on, so a stopped engine is reset too.
+
+The register reset asserts without waiting for its synchronizer. The
+register port's logic is reset on the first rising edge of ``reg_clk`` after
+``reg_rst_n`` falls. A fall inside a flop's setup window of an edge may count
+as after the following edge. The register reset ends 6 cycles after
+``reg_rst_n`` rises.
+
+Neither port accepts a transfer while its logic is in reset. Sample beats
+are taken from the eighth rising edge of ``clk`` after ``rst_n`` rises;
+earlier beats are dropped without an error. A register request waits until
+both resets have ended.
 
 Scan shift
 ----------
@@ -527,12 +548,15 @@ cell name ``cde_slice3``. Everything in this note holds for both, with
 
 The three lanes carry one group of three blocks that start together on the
 same beat with ``smp_start``, and the framing rules apply to the group as
-they do to a pair. The output bus carries the blocks of each group in lane
-order: lane 0's block, then lane 1's, then lane 2's, 96 beats each. The
-output unit turns from engine to engine only after a whole block, so lane
-2's block follows lane 1's last beat. Engine 2's words can therefore be read
-up to 288 beats after its last output FIFO write, and an engine's clocks
-stop only once its last block has been read out.
+they do to a pair. The three engines keep one frame phase. They start and
+stop together at frame ends, and an engine with no block of its own runs
+empty frames while another engine works. The output bus carries the blocks
+of each group in lane order: lane 0's block, then lane 1's, then lane 2's, 96
+beats each. The output unit turns from engine to engine only after a whole
+block, so lane 2's block follows lane 1's last beat. Engine 2's words can
+therefore be read up to 288 beats after its last output FIFO write, and the
+engine clocks stop only once the last block of every engine has been read
+out.
 
 The latency from the last beat of an input block to the first output beat of
 its block is at most 2240 cycles (7 frames) in any traffic, which includes

@@ -12,10 +12,18 @@ specified in the interface specification.
 Rates and block schedule
 ------------------------
 
-The two engines run in lockstep. Lane k of the sample bus carries engine k's
-blocks, one sample per valid beat. A block is 320 samples, and its first 80
-samples repeat the last 80 of the block before it, which came on the other
-lane (block b goes to engine b mod 2). The slice therefore takes 2 x 240 new
+At any engine count, the engines run on one frame schedule. Their clocks
+start and stop together at frame ends, following one group activity signal
+that is high while any engine has a block complete or in flight. The engines
+therefore keep one frame phase whatever the gaps in the sample stream, and
+an engine with no block of its own runs empty frames beside the others. An
+engine's output FIFO never writes a block into a half that the output unit
+has not yet read.
+
+Lane k of the sample bus carries engine k's blocks, one sample per valid
+beat. A block is 320 samples, and its first 80 samples repeat the last 80 of
+the block before it, which came on the other lane (block b goes to engine b
+mod 2). The slice therefore takes 2 x 240 new
 samples in every 320 valid beats, or 1.5 per cycle at full rate, and sends
 2 x 192 samples in 192 beats, or 1.2 per cycle. The ADC delivers 72 samples
 per core cycle for each polarization, so the chip uses 48 slices per
@@ -28,7 +36,7 @@ polarization.
 * An engine starts a block only when all 320 samples are in its input buffer.
   The buffer has three block slots, so a block that completes just after a
   frame boundary waits one frame and the next block still has a free slot.
-  Latency then stays one frame longer until the engine next goes idle.
+  Latency then stays one frame longer until the engines next go idle.
 * The engine works in frames of 320 cycles. The FFT and the multiply advance
   on every cycle. The IFFT advances on 256 cycles of its frame and holds on
   the other 64; the hold covers its SRAMs and its boundary registers, and
@@ -38,11 +46,13 @@ polarization.
   written to the output FIFO nor sent.
 * Each engine counts its real blocks in flight. The count rises at a real
   frame start and falls when the output unit has read the block's last FIFO
-  word and that word has left the engine's read register. The engine clock stops only when the count is zero and no block is
-  complete, so a block is never left in the pipeline or in the FIFO.
+  word and that word has left the engine's read register. The engine clocks
+  stop only at a frame end once every engine's count is zero and no engine
+  holds a complete block, so a block is never left in the pipeline or in
+  the FIFO.
 * The input buffer write port, the block-complete logic, the in-flight count
   and the clock-gate control run on the free-running clock, so the next
-  block always wakes the engine.
+  block always wakes the engines.
 * The output unit sends engine 0's 192 samples, then engine 1's, two per
   beat, always in block order. The output bus is busy for 192 of every 320
   cycles at full rate.
@@ -412,9 +422,19 @@ Resets
 ~~~~~~
 
 * ``rst_n`` and ``reg_rst_n`` are synchronized in their own domains by
-  ``cde_reset_sync`` and then held four more cycles. Every flop behind them
-  uses the synchronous reset that results, because the ASAP7 scan flops have
-  no asynchronous reset.
+  ``cde_reset_sync`` and then held four more cycles. Both resets release
+  through the synchronizer and the hold.
+* The core reset's synchronizer asserts synchronously, so ``rst_n`` passes
+  both synchronizer flops and the output flop before the core reset acts.
+* The register reset's synchronizer asserts asynchronously, so that the
+  port's logic is reset on the first ``reg_clk`` edge after ``reg_rst_n``
+  falls. Its two synchronizer flops have an asynchronous clear (the kit's
+  ``DFFASRHQNx1``). The kit has no scan twin of this cell, so these two flops
+  stay off the scan chains. The delay of ``reg_rst_n`` to their clears is
+  bounded by the same maximum delay of one ``reg_clk`` period as its path
+  into the synchronizer.
+* Every other flop behind either reset uses the synchronous reset that
+  results, because the ASAP7 scan flops have no asynchronous reset.
 * Every clock gate is forced on while its domain's synchronized reset is
   asserted. A stopped engine therefore sees clock edges during reset and
   clears its frame counters, tags and FIFO flags.
@@ -457,7 +477,8 @@ Clock gates
      - the IFFT advances (256 of the 320 cycles of a frame)
      - the IFFT pipeline, its SRAMs and its boundary registers
    * - engine
-     - a block is in flight or complete in that engine
+     - a block is in flight or complete in any engine, and until the end of
+       the frame in which the last of them retires
      - the engine's FFT, multiply, reorder, IFFT and output FIFO
    * - SRAM port
      - the port has an access in that cycle
@@ -1693,7 +1714,7 @@ than in the two-engine slice, each within 20 um of height.
 Scan chains
 ~~~~~~~~~~~
 
-The 16 scan pins stay. Chain 15 takes the 122 ``reg_clk`` registers, as in
+The 16 scan pins stay. Chain 15 takes the 120 ``reg_clk`` scan flops, as in
 the slice, and the other 24,088 flops form 15 chains of 1,605 or 1,606 on
 ``clk``, ordered by clock branch as in the slice, with a lockup latch where
 a step's hold slack stays negative (2 in the first layout). At 100 MHz one

@@ -133,6 +133,12 @@ Runs
        and random register traffic.
      - DR-9
 
+The register port's unit bench also cuts a read and a write with a
+two-cycle ``reg_rst_n`` pulse and presents the next access as soon as
+``reg_rst_n`` rises. It checks that no acknowledge of the cut access is seen,
+that ``reg_rdata`` is unchanged, and that the next accesses complete with
+their own data.
+
 Rules the bench relies on
 -------------------------
 
@@ -142,14 +148,19 @@ points that it leaves open as follows.
 * ``ERROR_COUNT`` counts every dropped beat, so a block sent without a
   start counts 320 errors. ``BLOCK_COUNT`` counts groups.
 * A ``smp_start`` on a cycle with ``smp_valid`` low is ignored.
-* The core reset acts within 5 ``clk`` cycles of ``rst_n`` falling. Blocks
-  still expected at that point are dropped from the expectations.
+* The core reset acts on the fourth rising edge of ``clk`` after ``rst_n``
+  falls. Blocks still expected at that point are dropped from the
+  expectations.
 * The beat on the seventh rising edge of ``clk`` after ``rst_n`` rises is
   always valid in the core reset runs, so a slice that takes it raises an
   error that the run reads back.
-* For an access that meets a core reset, the outcome is checked only when
-  the acknowledge comes before ``rst_n`` falls or more than 12 ns after it.
-  Between the two, either the old or the new outcome is accepted.
+* For an access that meets a core reset, the outcome after the reset (a write
+  lands, a read returns the value after the reset) is expected when the
+  reset acts before the ``reg_clk`` edge that first samples ``reg_req``. The
+  outcome from before the reset, with the access not repeated, is expected
+  when the reset acts more than two ``reg_clk`` cycles after that edge (four
+  for a coefficient access), which covers every access acknowledged before
+  ``rst_n`` falls. Between the two, either outcome is accepted.
 * A write held for at least one ``reg_clk`` edge before a register reset
   has reached the core and lands.
 * ``STATUS`` is checked only for the busy and running bits during traffic,
@@ -337,6 +348,15 @@ stops with blocks in flight, and an in-flight count that falls at the
 output FIFO write instead of the read. The workload run catches both (block
 47 and block 59, beat 58). The second fault passes the two-engine bench,
 because there the output unit reads each engine's block within the frame.
+
+The three-engine bench also has the run ``+test=drift``, which checks that
+the engines keep one frame phase whatever the gaps in the sample stream, so
+that no output FIFO writes a block into a half that the output unit has not
+yet read. It sends a group into stopped engines, pauses 1,400 cycles, sends
+a group at full rate, pauses 60 cycles and sends three groups back to back.
+Random traffic follows, with pauses of about 1,300 to 1,550 cycles, each
+followed within about 250 cycles by three or more groups. Every output block
+is checked.
 
 Final revision of the three-engine slice
 ----------------------------------------

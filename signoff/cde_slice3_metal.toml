@@ -87,11 +87,6 @@ patch = "tests/faults/slice3_metal_id_without_revision.patch"
 fails = "bench"
 
 # STRUCTURE
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the tree stage puts where a scan chain steps to a clock branch arriving later than the step's hold margin; they open on the launching clock's low phase"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -77,11 +77,6 @@ patch = "tests/faults/metal_status_clear_wins.patch"
 fails = "bench"
 
 # STRUCTURE
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the tree stage puts where a scan chain steps to a clock branch arriving later than the step's hold margin; they open on the launching clock's low phase"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
