@@ -312,18 +312,17 @@ slice3-final-%: slice3-final-source $(SLICE3_FLOORPLAN)
 	$(SLICE3_FINAL_MAKE) $*
 
 # METAL REVISION OF THE THREE-ENGINE SLICE
-# The sideband enable, made in the metal layers of the final revision's routed database with its spare cells,
-# spare flops among them. The final revision's sources take the patches of eco/ for the change on a copy, which is
-# synthesized for the equivalence checks. The chains that took a spare flop are counted from the ECO stage's log.
+# The sideband enable. The final revision's sources take the patches of eco/ for the change on a copy, which is laid
+# out anew as the final revision is, inside the three-engine slice's floorplan with spares. The metal-only ECO of
+# flow/metal3_eco.tcl ran on the final revision's routed database of release 1.4 and is not part of this build.
 SLICE3_METAL_DESIGN := cde_slice3_metal
 SLICE3_METAL_DIR := build/$(SLICE3_METAL_DESIGN)
 SLICE3_METAL_SOURCE := $(SLICE3_METAL_DIR)/source
 SLICE3_METAL_PATCHES := $(SLICE3_FINAL_PATCHES) eco/sideband.patch eco/sideband_bench.patch
 SLICE3_METAL_MAKE = $(MAKE) DESIGN=$(SLICE3_DESIGN) BUILD_DIR=$(SLICE3_METAL_DIR) SETTINGS=flow/cde_slice3_settings.tcl \
-    FINISH_SCRIPT=flow/metal3_eco.tcl FINISH_START=$(SLICE3_FINAL_DIR)/8_final.odb \
-    STITCH_LOG=$(SLICE3_METAL_DIR)/logs/8_final.log EQUIV_NETLIST=$(SLICE3_METAL_DIR)/checks/netlist/final_named.v \
-    TEST_ROOT=$(SLICE3_METAL_SOURCE) \
-    FEED_POINTS=signoff/cde_slice3_feed_points.toml \
+    FLOORPLAN_SCRIPT=flow/final_floorplan.tcl FLOORPLAN_INPUTS=$(SLICE3_FLOORPLAN) BASE_FLOORPLAN=$(SLICE3_FLOORPLAN) \
+    PLACE_INPUTS=flow/spares.tcl SPARE_CELLS=1 FINISH_SCRIPT=flow/port_eco.tcl TEST_ROOT=$(SLICE3_METAL_SOURCE) \
+    FEED_POINTS=signoff/cde_slice3_feed_points.toml IMAGE=$(SLICE3_METAL_DIR)/placement.png \
     RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(SLICE3_METAL_SOURCE)/design.json'))['files']))")"
 
 .PHONY: slice3-metal-source slice3-metal slice3-metal-layout slice3-metal-%
@@ -336,22 +335,15 @@ $(SLICE3_METAL_SOURCE)/design.json: $(SLICE3_METAL_PATCHES) design.json $(RTL_FI
 	for patch in $(SLICE3_METAL_PATCHES); do patch -s -p1 -d $(SLICE3_METAL_SOURCE) < $$patch || exit 1; done
 	python3 flow/final_design.py $(SLICE3_METAL_SOURCE)
 
-# The ECO stage and the GDS.
-slice3-metal-layout: slice3-final slice3-metal-source
+# The layout to GDS.
+slice3-metal-layout: slice3-metal-source $(SLICE3_FLOORPLAN)
 	$(SLICE3_METAL_MAKE) gds
 
 slice3-metal: slice3-metal-layout
-	$(SLICE3_METAL_MAKE) synth
 
-# Any target of the metal revision, such as slice3-metal-equiv-final.
-slice3-metal-%: slice3-metal-source
+# Any stage or check of the metal revision, such as slice3-metal-equiv-final.
+slice3-metal-%: slice3-metal-source $(SLICE3_FLOORPLAN)
 	$(SLICE3_METAL_MAKE) $*
-
-# The spares that the ECO wired (flops blue, buffers green, gates red) over the macros and the clusters.
-.PHONY: slice3-metal-spare-image
-slice3-metal-spare-image: slice3-metal-layout flow/used_spares_picture.py
-	python3 flow/used_spares_picture.py $(SLICE3_METAL_DIR)/8_final.def $(SLICE3_METAL_DIR)/spares.svg
-	magick $(SLICE3_METAL_DIR)/spares.svg -resize 800x -colors 32 doc/images/cde_slice3_metal_spares.png
 
 clean:
 	rm -rf $(BUILD_DIR) $(FINAL_DIR) $(METAL_DIR) $(SLICE3_DIR) $(SLICE3_FINAL_DIR) $(SLICE3_METAL_DIR)

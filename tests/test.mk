@@ -174,15 +174,16 @@ test-slice3-final: slice3-final slice3
 	$(MAKE) test-slice3-metal
 
 # METAL REVISION OF THE THREE-ENGINE SLICE
-# The ECO stage on the final revision's routed database, the gate on its log, its scan chains, the comparison of its
-# macros and grid with the final revision's and the sign-off command's function checks. Its synthesis and the
-# equivalence of its netlist run in make signoff, to keep CI near half an hour.
+# Its layout through detailed routing and GDS inside the three-engine slice's floorplan, its scan chains, the gate,
+# the comparison of its macros and grid with the slice's and the sign-off command's function checks. Equivalence of
+# its routed netlist runs in make signoff, to keep CI near half an hour.
 .PHONY: test-slice3-metal
 test-slice3-metal: slice3-metal-layout
 	$(SLICE3_METAL_MAKE) check-chains
-	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/8_final.log \
-	    $(SLICE3_METAL_DIR)/reports/metal_wiring.rpt
-	python3 checks/same_grid.py $(SLICE3_FINAL_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
+	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/4_place.log \
+	    $(SLICE3_METAL_DIR)/logs/7_route.log $(SLICE3_METAL_DIR)/logs/8_final.log $(SLICE3_METAL_DIR)/reports/route_wiring.rpt \
+	    $(SLICE3_METAL_DIR)/reports/port_eco_wiring.rpt
+	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
 	signoff run signoff/$(SLICE3_METAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/slice3_metal_function
 
@@ -252,7 +253,8 @@ signoff-three-engines: slice3-layouts
 	    $(SLICE3_FINAL_DIR)/reports/port_eco_wiring.rpt
 	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
 	signoff run signoff/$(SLICE3_METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS)
-	$(SLICE3_METAL_MAKE) check-chains test-checks
-	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/8_final.log \
-	    $(SLICE3_METAL_DIR)/reports/metal_wiring.rpt
-	python3 checks/same_grid.py $(SLICE3_FINAL_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
+	$(SLICE3_METAL_MAKE) check-floorplan test-checks
+	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/4_place.log \
+	    $(SLICE3_METAL_DIR)/logs/7_route.log $(SLICE3_METAL_DIR)/logs/8_final.log $(SLICE3_METAL_DIR)/reports/route_wiring.rpt \
+	    $(SLICE3_METAL_DIR)/reports/port_eco_wiring.rpt
+	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
