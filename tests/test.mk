@@ -189,7 +189,7 @@ test-slice3-metal: slice3-metal-layout
 
 # SIGN-OFF
 # The whole sign-off of the six designs: the layouts to GDS from committed files, the comparison of the rebuilt
-# released layouts with their releases, the sign-off command in full on each, then the project's own checks. It
+# layouts with the digests of the repaired layouts in runs/repair_layouts.txt, the sign-off command in full on each, then the project's own checks. It
 # runs outside CI. Memory sets the schedule: a two-engine sign-off took up to 19.6 GB at 6 jobs and 18.4 GB at 4
 # (runs mem-slice-6 and mem-slice-4), a three-engine one 29.4 to 33.3 GB at 6 (signoff-27, signoff-29), and the
 # machine has 47 GB. So two two-engine sign-offs may run side by side, or one beside the three-engine layouts, but
@@ -199,9 +199,7 @@ test-slice3-metal: slice3-metal-layout
 # row. No run here writes runs/signoff.csv: the command takes a record only in a run of its own, and every
 # sign-off below holds its design's figures to the committed file.
 SIGNOFF_FULL_JOBS ?= 6
-RELEASED_LAYOUTS := runs/release_1.2_layouts.txt
-RELEASED_SLICE3_LAYOUT := runs/release_1.3_layouts.txt
-RELEASED_SLICE3_FINAL_LAYOUT := runs/release_1.4_layouts.txt
+REPAIR_LAYOUTS := runs/repair_layouts.txt
 
 .PHONY: signoff signoff-two-engines signoff-slice-base signoff-slice-final signoff-slice-metal slice3-layouts \
     signoff-three-engines
@@ -214,7 +212,7 @@ slice3-layouts: slice3 slice3-final slice3-metal
 # The base revision's sign-off runs beside the three-engine layouts, then the final and metal revisions' side by
 # side.
 signoff-two-engines: gds final metal
-	python3 checks/layout_digest.py check $(RELEASED_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
+	python3 checks/layout_digest.py check $(REPAIR_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
 	    $(FINAL_DESIGN)=$(FINAL_DIR)/8_final.def $(METAL_DESIGN)=$(METAL_DIR)/8_final.def
 	$(MAKE) signoff-slice-base
 	$(MAKE) -j 2 signoff-slice-final signoff-slice-metal
@@ -239,9 +237,8 @@ signoff-slice-metal:
 	python3 checks/same_grid.py $(FINAL_DIR)/8_final.def $(METAL_DIR)/8_final.def
 
 signoff-three-engines: slice3-layouts
-	python3 checks/layout_digest.py check $(RELEASED_SLICE3_LAYOUT) $(SLICE3_DESIGN)=$(SLICE3_DIR)/8_final.def
-	python3 checks/layout_digest.py check $(RELEASED_SLICE3_FINAL_LAYOUT) \
-	    $(SLICE3_FINAL_DESIGN)=$(SLICE3_FINAL_DIR)/8_final.def
+	python3 checks/layout_digest.py check $(REPAIR_LAYOUTS) $(SLICE3_DESIGN)=$(SLICE3_DIR)/8_final.def \
+	    $(SLICE3_FINAL_DESIGN)=$(SLICE3_FINAL_DIR)/8_final.def $(SLICE3_METAL_DESIGN)=$(SLICE3_METAL_DIR)/8_final.def
 	signoff run signoff/$(SLICE3_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release
 	$(SLICE3_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_DESIGN) $(SLICE3_DIR)/logs/4_place.log $(SLICE3_DIR)/logs/7_route.log \
