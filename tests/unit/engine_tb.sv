@@ -41,6 +41,8 @@ module engine_tb #(
   logic [NUM_ENGINES-1:0]    busy;
   logic [NUM_ENGINES-1:0]    waiting;
   logic [NUM_ENGINES-1:0]    running;
+  logic [NUM_ENGINES-1:0]    active;
+  logic                      group_active;
 
   cde_input #(
     .NUM_ENGINES (NUM_ENGINES)
@@ -85,9 +87,13 @@ module engine_tb #(
       .coef_rdata      (coef_rdata[engine]),
       .busy            (busy[engine]),
       .waiting         (waiting[engine]),
-      .running         (running[engine])
+      .running         (running[engine]),
+      .active          (active[engine]),
+      .group_active    (group_active)
     );
   end
+
+  assign group_active = |active;
 
   // VECTORS
   logic [15:0] samples_in [MAX_BLOCKS * BLOCK_LENGTH];
