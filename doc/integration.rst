@@ -288,10 +288,9 @@ are its own.
 
 The metal revision of the three-engine slice is built as
 ``cde_slice3_metal`` (``make slice3-metal``) and written to
-``build/cde_slice3_metal/handoff``. It is ``cde_slice3_final`` with the same
-cells in the same places, fill included, and changes in the metal and via
-layers only, so outline, pins, pin order, macros and supply wiring are the
-final revision's. It adds ``SIDEBAND`` (0x006), with which software stops the
+``build/cde_slice3_metal/handoff``. It is placed and routed in
+``cde_slice3``'s outline, like ``cde_slice3_final``, so outline, pins, pin
+order, macros and supply wiring are the final revision's. It adds ``SIDEBAND`` (0x006), with which software stops the
 estimator's words on ``out_side`` and starts them again without a reset,
 and reads ``ID`` 0x0CDE0103. The interface specification, section "Sideband
 enable", gives which block a write reaches. Metal revision 1 means a

@@ -1904,11 +1904,20 @@ Metal revision at three engines
 loop must be able to run from its own detector while the estimator is
 calibrated, so software needs to stop the sideband words and start them
 again without a reset, and a block must never carry one word of its pair.
-The metal revision, built as ``cde_slice3_metal``, makes that change in the
-metal and via layers of the final revision's routed database with its
-spare cells, as ``cde_slice_metal`` is made from ``cde_slice_final``. It is
-the first fix that uses spare flops. Module, library cell and GDS cell stay
-``cde_slice3``.
+The metal revision, built as ``cde_slice3_metal``, carries that change.
+Module, library cell and GDS cell stay ``cde_slice3``.
+
+The change was designed for the metal and via layers of the final
+revision's routed database with its spare cells, and the sections below on
+gates, spare flops and the crossing describe that ECO (flow/metal3_eco.tcl).
+It finds the netlist's own decode terms by structure, and the repair of the
+register reset and the engine schedule gave the final revision a new
+netlist without them. The metal revision is therefore placed and routed
+anew from its patched sources inside ``cde_slice3``'s floorplan, with spares
+and the port buffer stage, as the final revision is, and its sign-off keeps
+``cde_slice3``'s outline, pins and pin order. The ECO script stays in the
+tree and runs at commit 2dc01c7 on release 1.4's database; the build no
+longer uses it.
 
 Function
 ~~~~~~~~
@@ -2092,8 +2101,8 @@ writes ``runs/signoff.csv``: each design's figures are recorded in a run of
 their own, and every sign-off of the release run holds its design to them
 (finding M3-5).
 
-Only ``cde_slice3_final`` has the port buffer ECO stage. The other five
-designs rely on the sign-off command's electrical check for a port that
+``cde_slice3_final`` and ``cde_slice3_metal`` have the port buffer ECO
+stage. The other four designs rely on the sign-off command's electrical check for a port that
 the tree stage's repair may leave without its buffer, and the run record
 keeps that check's result for each design.
 
