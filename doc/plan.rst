@@ -814,6 +814,11 @@ Clock tree
   nearest the mean arrival of all ``clk`` registers at SS and FF. The gated
   half of the registers arrives about 50 ps after the free-running half, so
   without this the port registers sat about 25 ps ahead of the mean.
+  The three-engine designs also bound the group's clock slew, because a
+  group of about 24 registers on a small buffer passed the 60 ps clock slew
+  limit at TT once routed. On the placement estimates, a choice within 20 ps
+  of the mean beats any other, then one with at most 32 ps of slew at the
+  registers, then the larger buffer, and then the smaller offset.
 * ``reg_clk`` runs from the middle of the south edge to the register port at
   its east end and has a local tree there. It drives only the register
   port's ``reg_clk`` side and scan chain 15.

@@ -133,6 +133,8 @@ set port_group_size 24            ;# registers on one port clock buffer
 set port_group_height 20.0        ;# um, the tallest group
 set port_tap_radius 40.0          ;# um from the registers to the net that feeds their buffer
 set port_tap_trials 8             ;# best predictions tried for each buffer size
+set port_clock_slew 32.0          ;# ps at the port registers at SS on placement estimates, for 60 ps at TT routed
+set port_clock_offset 20.0        ;# ps from the mean on placement estimates, for the port rule of 33.3 ps
 
 # ROUTING
 set pin_column_margin 0.06        ;# um of M5 blockage either side of each SRAM pin column

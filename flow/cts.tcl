@@ -160,6 +160,15 @@ proc worst_offset {pins} {
     return $worst
 }
 
+# Worst slew at the registers' clock pins, at either corner.
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 # The load pin of a net nearest a point stands for the net's arrival there, since a trunk's far end arrives later
 # than its driver.
 proc nearest_load {net x y} {
@@ -176,6 +185,30 @@ proc nearest_load {net x y} {
     }
     if {$nearest eq ""} { return [driver $net] }
     return $nearest
+}
+
+# Where the settings bound the port registers' clock slew, a choice within the bound beats any choice outside it,
+# since a wide group on a small buffer can pass the tree's slew limit after routing. Where no size keeps a group
+# within it on the placement estimates, the largest size is taken. The slew bound never outranks the settings'
+# bound on the offset from the mean, which keeps the port rule. Between choices alike in this, the smaller offset
+# from the mean wins.
+proc better_port_choice {master worst slew choice} {
+    if {$choice eq ""} { return 1 }
+    lassign $choice chosen_master tap chosen_worst chosen_slew
+    if {[info exists ::port_clock_slew]} {
+        set near [expr {abs($worst) <= $::port_clock_offset}]
+        set chosen_near [expr {abs($chosen_worst) <= $::port_clock_offset}]
+        if {$near != $chosen_near} { return $near }
+        set within [expr {$slew <= $::port_clock_slew}]
+        set chosen_within [expr {$chosen_slew <= $::port_clock_slew}]
+        if {$within != $chosen_within} { return $within }
+        if {!$within} {
+            set size [lsearch $::port_clock_buffers $master]
+            set chosen_size [lsearch $::port_clock_buffers $chosen_master]
+            if {$size != $chosen_size} { return [expr {$size > $chosen_size}] }
+        }
+    }
+    return [expr {abs($worst) < abs($chosen_worst)}]
 }
 
 set free_nets [free_clock_nets clk]
@@ -251,21 +284,22 @@ foreach registers [concat [port_groups $west] [port_groups $east]] {
             [$buffer findITerm A] connect $tap
             estimate_parasitics -placement
             set worst [worst_offset $pins]
-            if {$choice eq "" || abs($worst) < abs([lindex $choice 2])} { set choice [list $master $tap $worst] }
+            set slew [worst_slew $pins]
+            if {[better_port_choice $master $worst $slew $choice]} { set choice [list $master $tap $worst $slew] }
         }
         foreach iterm [$buffer getITerms] {
             $iterm disconnect
         }
         odb::dbInst_destroy $buffer
     }
-    lassign $choice master tap worst
+    lassign $choice master tap worst slew
     set buffer [odb::dbInst_create $block [$db findMaster $master] port_clock_buffer_$branch]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $tap
-    puts [format "cts: %d port registers on %s, %s from %s, worst %.1f ps from the mean" [llength $registers] \
-        [$net getName] $master [$tap getName] $worst]
+    puts [format "cts: %d port registers on %s, %s from %s, worst %.1f ps from the mean, slew %.1f ps" \
+        [llength $registers] [$net getName] $master [$tap getName] $worst $slew]
     incr branch
 }
 estimate_parasitics -placement

@@ -14,11 +14,11 @@ set block [ord::get_db_block]
 # buffer, since it sees only a buffer on a path. The port is then wired straight to the logic behind it. Such a
 # port gets its own buffer again here, on the routed database.
 proc is_buffer {inst} {
-    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-# An input's loads must all be buffers or inverters, and an output's driver one of them. The pins that go behind
-# the new buffer are listed with each port.
+# An input's loads must all be buffers, hold buffers or inverters, and an output's driver one of them. The pins that go
+# behind the new buffer are listed with each port.
 proc unbuffered_ports {} {
     set found {}
     foreach bterm [$::block getBTerms] {
