@@ -333,7 +333,7 @@ Three-engine slice
 
 The three-engine slice's bench is the released bench with the patch
 derivative/cde_slice3_bench.patch, which sets the engine count to 3 and the
-top to ``cde_slice3`` and changes nothing else. The bench already sizes the
+top to ``cde_slice3`` and adds the drift sequence below. The bench already sizes the
 bus, the lane rotation, the expected block order, ``ID`` and the throughput
 windows from the engine count, and its 60 blocks and 12 stress blocks form
 whole groups of three. The four-state bench and the scan shift bench are
@@ -349,14 +349,16 @@ output FIFO write instead of the read. The workload run catches both (block
 47 and block 59, beat 58). The second fault passes the two-engine bench,
 because there the output unit reads each engine's block within the frame.
 
-The three-engine bench also has the run ``+test=drift``, which checks that
+The three-engine bench also drives a drift sequence, which checks that
 the engines keep one frame phase whatever the gaps in the sample stream, so
 that no output FIFO writes a block into a half that the output unit has not
 yet read. It sends a group into stopped engines, pauses 1,400 cycles, sends
 a group at full rate, pauses 60 cycles and sends three groups back to back.
 Random traffic follows, with pauses of about 1,300 to 1,550 cycles, each
 followed within about 250 cycles by three or more groups. Every output block
-is checked.
+is checked against the reference. The sign-off command allows twelve runs,
+so the sequence runs after the stress run in the same run
+(``+test=stress +seed=9 +drift``); ``+test=drift`` runs it alone.
 
 Final revision of the three-engine slice
 ----------------------------------------

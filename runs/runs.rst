@@ -782,3 +782,253 @@ are not measured before the clock tree and routing.
      -
      -
      - three_engine_metal (exit 0 in 27 minutes)
+   * - repair-base-1
+     - 193043a (working tree)
+     - cde_slice layout to GDS from the repaired RTL
+     - +10.3 (flow)
+     - 0.0
+     - +6.0 (flow)
+     - 0
+     - 0 router markers
+     - 20,218
+     - rtl_repair
+   * - repair-final-1
+     - 193043a (working tree)
+     - cde_slice_final layout in the base's floorplan
+     - +6.0 (flow)
+     - 0.0
+     - +6.2 (flow)
+     - 0
+     - 0 router markers
+     - 21,473
+     - rtl_repair
+   * - repair-metal-1
+     - 193043a (working tree)
+     - cde_slice_metal ECO stage on repair-final-1's routed database
+     - +6.0 (flow)
+     - 0.0
+     - +6.2 (flow)
+     - 0
+     - 0 wiring faults
+     - 21,473
+     - rtl_repair (10 spares, 24 nets routed again)
+   * - repair-slice3-1
+     - 193043a (working tree)
+     - cde_slice3 layout to GDS from the repaired RTL
+     - +4.0 (flow)
+     - 0.0
+     - +7.0 (flow)
+     - 0
+     - 0 router markers
+     - 30,322
+     - rtl_repair (a port clock group at 55 ps of slew at SS, found later)
+   * - repair-slice3-final-1
+     - 193043a (working tree)
+     - cde_slice3_final layout in cde_slice3's floorplan, port buffer stage
+     - +15.0 (flow)
+     - 0.0
+     - +7.2 (flow)
+     - 0
+     - 0 router markers
+     - 31,885
+     - rtl_repair
+   * - repair-slice3-metal-1
+     - 193043a (working tree)
+     - cde_slice3_metal ECO stage on repair-slice3-final-1's routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (stopped: no gate for the state decode in the new netlist)
+   * - repair-slice3-metal-2
+     - 089d92b
+     - cde_slice3_metal laid out anew in cde_slice3's floorplan
+     - +14.1 (flow)
+     - 0.0
+     - +8.8 (flow)
+     - 0
+     - 0 router markers
+     - 31,841
+     - rtl_repair
+   * - signoff-34
+     - 193043a
+     - whole sign-off of cde_slice, recorded
+     - +12.3
+     - 0.0
+     - +5.4 (func and shift, FF)
+     - 0
+     - 0
+     - 20,218
+     - rtl_repair (OPEN: mutants 24 of 30; 23 minutes)
+   * - signoff-35
+     - 9c5fa8c
+     - whole sign-off of cde_slice_final, recorded
+     - +9.1
+     - 0.0
+     - +4.3 (func and shift, FF)
+     - 0
+     - 0
+     - 21,473
+     - rtl_repair (OPEN: mutants 24 of 30; 25 minutes)
+   * - signoff-36
+     - 089d92b
+     - whole sign-off of cde_slice_metal, recorded
+     - +9.5
+     - 0.0
+     - +4.1 (func and shift, FF)
+     - 0
+     - 0
+     - 21,473
+     - rtl_repair (OPEN: mutants 24 of 30; 27 minutes)
+   * - repair-own-1
+     - 089d92b
+     - own checks of the slice's three revisions: chains, floorplan, scan shift, four-state, equivalence, clocks
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (all pass)
+   * - ci-a29261f
+     - a29261f
+     - CI rehearsal in a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (FAIL after 15 minutes: the engine unit bench left the new group activity input open)
+   * - ci-logic-09e4069
+     - 09e4069
+     - CI's logic lane in a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (exit 0 in 10 minutes)
+   * - signoff-37
+     - 089d92b
+     - whole sign-off of cde_slice3_final on repair-slice3-final-1, recorded
+     - +18.8
+     - 0.0
+     - +4.8 (func and shift, FF)
+     - 0
+     - 0
+     - 31,885
+     - rtl_repair (FAIL: clock slew 72 ps at TT on 24 port registers, limit 60; mutants 26 of 30)
+   * - repair-slice3-3
+     - 09e4069 (working tree)
+     - cde_slice3 with port clock buffers resized in the routed ECO stage
+     - -12.0 (flow)
+     -
+     - +7.0 (flow)
+     - 0
+     -
+     -
+     - rtl_repair (slew 39 to 42 ps, but the port registers clocked about 20 ps earlier; not kept)
+   * - repair-slice3-final-3
+     - 09e4069 (working tree)
+     - cde_slice3_final with the slew bound alone at the tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (port registers 41.4 ps from the mean; not kept)
+   * - repair-slice3-final-4
+     - 09e4069 (working tree)
+     - the slew bound with the largest size where none meets it
+     - +8.7 (flow)
+     - 0.0
+     - +7.9 (flow)
+     - 0
+     -
+     -
+     - rtl_repair (port registers 35.0 ps from the mean; not kept)
+   * - repair-slice3-5
+     - 09e4069 (working tree)
+     - cde_slice3 with the slew bound
+     - +2.3 (flow)
+     - 0.0
+     - +6.2 (flow)
+     - 0
+     - 0 router markers
+     - 30,322
+     - rtl_repair (port clock slew at most 22 ps at SS, port registers within 12.8 ps)
+   * - repair-slice3-final-5
+     - 09e4069 (working tree)
+     - cde_slice3_final with the offset bound ahead of the slew bound
+     - -11.1 (flow)
+     -
+     - +7.6 (flow)
+     - 0
+     -
+     -
+     - rtl_repair (smp_valid buffered again behind its hold buffer; not kept)
+   * - repair-slice3-final-6
+     - 88a4c77
+     - the port buffer stage counting hold buffers
+     - +11.2 (flow)
+     - 0.0
+     - +7.6 (flow)
+     - 0
+     - 0 router markers
+     - 31,885
+     - rtl_repair (port clock slew at most 28 ps at SS, port registers within 9.3 ps)
+   * - repair-slice3-metal-6
+     - 88a4c77
+     - cde_slice3_metal with the same stages
+     - +12.4 (flow)
+     - 0.0
+     - +6.8 (flow)
+     - 0
+     - 0 router markers
+     - 31,841
+     - rtl_repair (port clock slew at most 27 ps, 1 lockup latch, flow gate, grid, chains and bench pass)
+   * - signoff-38
+     - 09e4069 (working tree)
+     - whole sign-off of cde_slice3 on repair-slice3-5, recorded
+     - +5.4
+     - 0.0
+     - +5.8 (func and shift, FF)
+     - 0
+     - 0
+     - 30,322
+     - rtl_repair (PASS; 35 minutes, 31.9 GB in use)
+   * - repair-verify-slice3
+     - 88a4c77 (clean clone)
+     - cde_slice3 rebuilt in a clean clone into an empty build folder
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (routed DEF equals runs/repair_layouts.txt; 11 minutes)
+   * - repair-own-2
+     - 88a4c77
+     - scan chain and floorplan checks of the three three-engine layouts, early sign-off and routed-netlist equivalence of cde_slice3_final, function checks of cde_slice3_metal
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (all pass)
+   * - signoff-39
+     - 88a4c77
+     - whole sign-off of cde_slice3_final on repair-slice3-final-6, recorded
+     - +11.9
+     - 0.0
+     - +6.0 (func and shift, FF)
+     - 0
+     - 0
+     - 31,885
+     - rtl_repair (PASS; 38 minutes, 34.3 GB in use)

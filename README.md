@@ -7,26 +7,38 @@
 - `cde_slice_metal`, its metal revision: the final revision changed in its metal layers only, with a sticky `STATUS` bit 1 and its revision number in `ID`.
 - `cde_slice3`, the base revision at the planned size: three engines and 36 SRAM macros, 2250 samples in and 1800 out per 1000 cycles, for a chip of 64 slices, in an outline of its own with spare cells.
 - `cde_slice3_final`, its final revision: the estimator at three engines, placed and routed anew in `cde_slice3`'s outline, pins, macro placement and power grid, with spares. Its module and cell stay `cde_slice3`.
-- `cde_slice3_metal`, the metal revision of `cde_slice3_final`: a `SIDEBAND` register at 0x006 lets software switch the estimator's words on the output sideband off and on again, a whole block at a time, without a reset, and `ID` reads 0x0CDE0103. It is made in the metal and via layers of `cde_slice3_final`'s routed database with 27 of its spare cells, three spare flops among them.
+- `cde_slice3_metal`, the metal revision of `cde_slice3_final`: a `SIDEBAND` register at 0x006 lets software switch the estimator's words on the output sideband off and on again, a whole block at a time, without a reset, and `ID` reads 0x0CDE0103. It was made in the metal and via layers of release 1.4's `cde_slice3_final` with 27 of its spare cells. Since the repair below gave the final revision new base layers, it is placed and routed anew in `cde_slice3`'s outline and pins, as the final revision is.
 
 ![cde_slice3_final placement](doc/images/cde_slice3_final_placement.png)
 
-This is release 1.5 in progress, and release 1.5 itself is not made: its release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has not been run. **`cde_slice3_metal` is not signed off**: its whole sign-off at commit 052f185 (signoff-30, figures recorded in [runs/signoff.csv](runs/signoff.csv)) passes every check but equivalence, whose proof leaves 72 of the estimators' pair-product registers undecided; that item stands in [signoff/pending](signoff/pending) as a limit of the command, and the project's own equivalence proofs stand in. Its `signoff run --release` (signoff-31) fails on that open row alone, with every other check passing and every figure equal to the record. With the release bars, `signoff run --release` at the same commit gives **SIGNOFF PASS for `cde_slice3` (signoff-33) and `cde_slice3_final` (signoff-32)**, on layouts rebuilt from committed files that equal their releases, with every figure equal to the record.
+This is the repair of two RTL faults in all six designs, after release 1.4 and the unreleased metal revision of the three-engine slice. A register reset of the shortest specified pulse acknowledged the access it cut after `reg_rst_n` had risen, so every later access returned the previous one's data, and in three-engine traffic with long pauses an engine's frames drifted from the others' and its output FIFO wrote over a lane-2 block before it was sent. The RTL now resets the register port on the first `reg_clk` edge after `reg_rst_n` falls and runs every engine on one frame schedule. All six designs were laid out again from the repaired RTL, and five of them were signed off with `--record` (figures in [runs/signoff.csv](runs/signoff.csv)). The record is [runs/rtl_repair.rst](runs/rtl_repair.rst).
 
-The other five designs keep release 1.4's figures, from one `make -j2 signoff THREADS=7 SIGNOFF_FULL_JOBS=6` from a clean checkout of commit 4d14921 with an empty build folder and an empty HOME, which ran to the end with exit 0 in 344 minutes (runs signoff-23 to signoff-27). **`cde_slice3` and `cde_slice3_final` are signed off: SIGNOFF PASS** there, with every check passing, so the requirements' job, the base and the final revision each signed off in the same outline and pins, is met at the planned size of three engines and 36 SRAMs. The slice's three revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 25 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons. The five survivors are the same in all three revisions and change no output that a port-level test can reach ([runs/function_checks.rst](runs/function_checks.rst)). The project's own checks pass on all six designs. The RTL is frozen at commit a63a02e; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
+@**`cde_slice3` (signoff-38) and `cde_slice3_final` (signoff-39) are signed off: SIGNOFF PASS** on their repaired layouts, with every check passing, so the base and the final revision at three engines are each signed off in the same outline and pins, and `cde_slice3_final` is the layout that goes to mask. The slice's three revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 24 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons (signoff-34 to signoff-36). **`cde_slice3_metal` is not signed off**: its new layout passes the flow gate, the grid comparison, the scan chain check and the command's function checks, but its whole sign-off has not been run. The project's own checks pass on the slice's three revisions; on the three-engine layouts the scan chain and floorplan checks and equivalence of `cde_slice3_final`'s routed netlist were run and pass. The three-engine figures come from layouts of commit 88a4c77 and the slice's revisions' from 193043a; the later flow changes act on the three-engine settings only.@
+
+No release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has been made of the repaired designs. The RTL is frozen at commit a63a02e and repaired at 193043a; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
 
 ## Changes since release 1.4
 
-Both three-engine layouts rebuilt from committed files at 052f185 equal their releases: `cde_slice3_final`'s routed DEF equals release 1.4's ([runs/release_1.4_layouts.txt](runs/release_1.4_layouts.txt), run slice3-rebuild-1), which `make signoff` now compares too, and `cde_slice3`'s equals release 1.3's (slice3-rebuild-2). The slice's three revisions were not rebuilt in this release; `make signoff` compares them with release 1.2's. The record is [runs/three_engine_metal.rst](runs/three_engine_metal.rst).
+### Register reset and engine schedule repair
+
+- Register reset (interface specification, sections "Resets" and "Where requests meet"; plan, section "Resets"). `cde_reset_sync` asserts asynchronously for the register reset: its two synchronizer flops clear as soon as `reg_rst_n` falls, so the register port's logic is reset on the first `reg_clk` edge after the fall and no access that the reset cuts is acknowledged. The release still runs through both flops and the four-cycle hold. The core reset's synchronizer is unchanged and acts on the fourth `clk` edge after `rst_n` falls. The two flops are the kit's flop with a clear, which has no scan twin, so chain 15 holds 120 `reg_clk` flops; the scan swap and the scan chain check accept exactly these two, and the register reset's crossing entry names both.
+- Engine schedule (plan, section "Rates and block schedule"; interface specification, section "Three-engine slice"). Every engine's clock enable follows one group activity signal, the OR over the engines of a block waiting or in flight, so all engines start and stop at the same frame ends and keep one frame phase, and no output FIFO writes into a half that the output unit has not read.
+- Tests. The register port's unit bench cuts a read or write with a two-cycle `reg_rst_n` pulse and presents the next access as soon as `reg_rst_n` rises (45 trials), and cuts accesses with longer pulses at several phases (60 trials): with the old synchronizer they fail with 64 and 335 errors. The three-engine bench patch drives the drift sequence (a group into stopped engines, 1,400 idle cycles, a group at full rate, 60 idle cycles and three groups back to back, then random pauses of 1,300 to 1,550 cycles before three to five groups) after its stress run, since the command allows twelve runs: on the old RTL it fails at lane 2's block of the third group, sample 32 onward overwritten. The engine unit bench joins the engines' activity as the slice does. The fault patches on the block control are regenerated on the changed file.
+- Layouts. Every design was built anew with its own make target and scripts: no stage script changed. The slice's metal revision still runs its ECO stage (flow/metal_eco.tcl) on the final revision's new routed database, with 10 spares and 24 nets routed again. The three-engine metal revision's ECO stage (flow/metal3_eco.tcl) stopped at its first structural query on the final revision's new netlist, so that revision is placed and routed anew from its patched sources like the final revision; flow/metal3_eco.tcl stays in the tree, outside the build and CI, and runs at commit 2dc01c7 on release 1.4's database. Only `cde_slice3_metal`'s layout has a lockup latch, so the other configurations no longer allow one. In the three-engine designs the tree stage now chooses each port clock buffer and its tap within 20 ps of the mean and, where it can, 32 ps of slew on the placement estimates, because `cde_slice3_final`'s first sign-off on the repaired layout (signoff-37) failed its clock check with 72 ps of slew at TT on a group of 24 output registers; the port buffer stage counts a hold buffer as a port's buffer. `make signoff` compares the rebuilt routed DEFs with the digests of these layouts in [runs/repair_layouts.txt](runs/repair_layouts.txt) instead of the release digests.
+- The interface specification also states the core reset's effect on an access that the core has performed, the register access time in `reg_clk` edges, `STATUS` bit 2 after a core reset, and that `reg_clk` must run at 250 MHz while an access is outstanding or `reg_rst_n` is low.
+
+### Metal revision of the three-engine slice
+
+This change was made at commits 6de0571 to 2dc01c7 on release 1.4's layouts, which rebuilt from committed files at 052f185 equal their releases (runs slice3-rebuild-1 and slice3-rebuild-2). There its whole sign-off (signoff-30) passed every check but equivalence, which left 72 of the estimators' pair-product registers undecided because a metal-only layout keeps the released netlist's multipliers. The record is [runs/three_engine_metal.rst](runs/three_engine_metal.rst).
 
 - `cde_slice3_metal` (plan, section "Metal revision at three engines"; interface specification, section "Sideband enable" and the rows of "Where requests meet"; integration notes). `make slice3-metal` applies `eco/sideband.patch` and `eco/sideband_bench.patch` after the final revision's four patches on a copy. The output unit takes `enable` in the cycle in which it loads a block's two estimator words, so a block carries both words or zero on every beat, and the value queues advance whatever `enable` is. The core reset sets `enable` to 1 and the register reset leaves it alone.
 - The bench change was written from the interface specification and fails 7 of its 12 runs on `cde_slice3_final`'s RTL. It turns the sideband off for one block and for one frame with traffic running, times a write from the preceding `out_start` so that it lands between a block's load and its beat 1, reads `SIDEBAND` back and checks it after each reset. Four faults on the metal copy (the queue's take gated by `enable`, `enable` per beat, `SIDEBAND` reset to 0, `ID` without the revision) each fail it.
-- The ECO stage (flow/metal3_eco.tcl) finds the netlist's own address, cycle and load terms by structure and wires 27 spares in `cde_slice3_final`'s routed database: 3 `SDFHx1`, 6 `NAND2x1`, 3 `NOR2x1`, 4 `OR2x2`, 1 `AND2x2`, 5 `INVx1`, 2 `AOI22x1`, 1 `AO22x1` and 2 `BUFx2` for the 174 um crossing of the enable level. 0 cells are added, removed, resized or moved, and 65 nets are routed again.
-- The first fix with spare flops: each takes its clock from a leaf of the branch whose logic it joins that clocks no port register, its scan enable from its neighbours, and a place in a chain step between two flops of its leaf. All three went into chain 14 (1,772 to 1,775 stages). The scan chain check counts spare flops apart for the balance rule, and the scan shift and four-state simulations count them. Hold on every pin of the two leaves was 15.5 ps before and 15.7 ps after the change, so no spare buffer was needed.
+- At 2dc01c7 the ECO stage (flow/metal3_eco.tcl) finds the netlist's own address, cycle and load terms by structure and wires 27 spares in `cde_slice3_final`'s routed database: 3 `SDFHx1`, 6 `NAND2x1`, 3 `NOR2x1`, 4 `OR2x2`, 1 `AND2x2`, 5 `INVx1`, 2 `AOI22x1`, 1 `AO22x1` and 2 `BUFx2` for the 174 um crossing of the enable level. 0 cells are added, removed, resized or moved, and 65 nets are routed again.
+- The first fix with spare flops, at 2dc01c7: each takes its clock from a leaf of the branch whose logic it joins that clocks no port register, its scan enable from its neighbours, and a place in a chain step between two flops of its leaf. All three went into chain 14 (1,772 to 1,775 stages). The scan chain check counts spare flops apart for the balance rule, and the scan shift and four-state simulations count them. Hold on every pin of the two leaves was 15.5 ps before and 15.7 ps after the change, so no spare buffer was needed.
 - The equivalence tool pairs registers by name: the project's own proof of the routed netlist runs on a copy in which the spare flops carry their registers' names (checks/register_names.py).
 - `make signoff` covers six designs. From measured peaks (a two-engine sign-off 19.6 GB at 6 jobs, a three-engine one 29.4 to 33.3 GB) it runs the two-engine sign-offs beside the three-engine layouts and beside each other, then the three-engine sign-offs one after the other, with `--release` where nothing of the design is pending (not the metal revision, whose equivalence row is pending). The command refuses `--record` with `--release`, so each design's figures come from a recorded run of its own.
-- CI's fourth lane also runs the metal revision's ECO stage, scan chain check, gate, grid comparison and `--only lock,design,bench`; its synthesis and equivalence run in `make signoff`.
-- The plan says which designs rely on the sign-off command's electrical check for a port that the tree stage's repair may leave without its buffer: all but `cde_slice3_final`.
+- CI's fourth lane also builds the metal revision's layout and runs its scan chain check, gate, grid comparison and `--only lock,design,bench`; equivalence of its routed netlist runs in `make signoff`.
+- The plan says which designs rely on the sign-off command's electrical check for a port that the tree stage's repair may leave without its buffer: all but the two three-engine revisions, which have the port buffer stage.
 - Review findings M3-1 to M3-7 are in [doc/design_review.rst](doc/design_review.rst), and the picture of the used spares is [doc/images/cde_slice3_metal_spares.png](doc/images/cde_slice3_metal_spares.png).
 
 ## Changes in release 1.4
@@ -47,31 +59,32 @@ The four released layouts are unchanged: `make signoff` compares the rebuilt rou
 
 SS, 0.63 V, 100 C with 5% OCV; hold also at FF. Timing, drop and power are the sign-off command's, on extracted parasitics of the routed layouts.
 
-| target | limit | base revision (signoff-23) | final revision (signoff-24) | metal revision (signoff-25) | `cde_slice3` (signoff-26) | `cde_slice3_final` (signoff-27) | `cde_slice3_metal` (signoff-30) |
+| target | limit | base revision (signoff-34) | final revision (signoff-35) | metal revision (signoff-36) | `cde_slice3` (signoff-38) | `cde_slice3_final` (signoff-39) | `cde_slice3_metal` (flow, slice3-metal-6; not signed off) |
 |---|---|---|---|---|---|---|---|
-| core clock `clk`, setup uncertainty 20 ps | 1.5 GHz (666.7 ps) | setup slack +18.0 ps, every mode and corner | +13.7 ps | +13.7 ps | +12.1 ps | +11.0 ps | +11.35 ps |
-| hold, uncertainty 8 ps, SS and FF | 0 ps | +5.8 ps (func and shift, FF) | +6.5 ps | +6.5 ps | +6.2 ps | +6.0 ps (func and shift, FF) | +7.5 ps (func and shift, FF) |
-| register port clock `reg_clk`, asynchronous | 250 MHz (4.0 ns) | met (in the slack above) | met | met | met | met | met |
-| scan shift clock | 100 MHz (10 ns) | met (shift mode in the slack above) | met | met | met | met | met |
-| sample bus input delay | 433 ps | met; port registers 19.8 ps from the mean clock arrival at SS (rule 33.3 ps) | met; 15.6 ps | met; 15.6 ps | met; 10.8 ps at SS, 6.8 at TT, 4.7 at FF | met; 12.1 ps at SS, 10.8 at TT, 10.5 at FF | met; 12.0 ps at SS, 10.7 at TT, 10.4 at FF |
-| output bus output delay | 300 ps | met | met | met | met | met | met |
-| register port input and output delay | 1.6 ns | met | met | met | met | met | met |
-| SLVT share of cells | at most 32% | 17.0% at placement | 15.7% at placement | the final revision's cells | 15.1% at placement | 15.5% at placement | the final revision's cells |
-| utilization, plan's definition | 59% (base revisions), about 64% (final revisions) | 59.1% | 64.8%, spares included | the final revision's cells | 59.0%, spares included | 64.0%, spares included | the final revision's cells |
-| static IR drop per rail, SRAMs at 2 mW (estimate) | at most 2.5% | 2.26% (VSS), 2.05% (VDD) | 1.99% (VSS), 1.48% (VDD) | 1.99% (VSS), 1.48% (VDD) | 1.60% (VSS), 1.41% (VDD) | 1.66% (VDD), 1.58% (VSS) | 1.66% (VDD), 1.58% (VSS) |
-| throughput in, samples per 1000 cycles | 1500 (slice), 2250 (three engines) | 1500 | 1500 | 1500 | 2250 | 2250 | 2250 |
-| throughput out, samples per 1000 cycles | 1200 (slice), 1800 (three engines) | 1200 | 1200 | 1200 | 1800 | 1800 | 1800 |
-| outline | slice: 33,074 to 33,082 um², `cde_slice3`: 50,510 to 50,518 um² (locked) | 33,078 um² (221.94 x 149.04 um), core 219.78 x 146.88 um | 33,078 um²; outline, pins and pin order: 0 changes against the base's final DEF; macros and supply wiring the same (checks/same_grid.py) | 33,078 um²; base layers, pins, pin order and outline: 0 changes against the final revision's routed DEF (0 cells added, removed, resized or moved, 24 nets rerouted); macros and supply wiring the same | 50,514 um² (275.13 x 183.60 um), core 272.97 x 181.44 um, from its netlist for 59%; a locked goal since release 1.4, met | 50,514 um², a locked goal, met; outline, pins and pin order: 0 changes against `cde_slice3`'s routed DEF; macros and supply wiring the same (checks/same_grid.py) | 50,514 um²; base layers, pins, pin order and outline: 0 changes against `cde_slice3_final`'s routed DEF (0 cells added, removed, resized or moved, 65 nets routed again); macros and supply wiring the same |
+| core clock `clk`, setup uncertainty 20 ps | 1.5 GHz (666.7 ps) | setup slack +12.3 ps, every mode and corner | +9.1 ps | +9.5 ps | +5.4 ps | +11.9 ps | +12.4 ps in the flow |
+| hold, uncertainty 8 ps, SS and FF | 0 ps | +5.4 ps (func and shift, FF) | +4.3 ps | +4.1 ps | +5.8 ps (func and shift, FF) | +6.0 ps (func and shift, FF) | +6.8 ps in the flow |
+| register port clock `reg_clk`, asynchronous | 250 MHz (4.0 ns) | met (in the slack above) | met | met | met | met | met in the flow |
+| scan shift clock | 100 MHz (10 ns) | met (shift mode in the slack above) | met | met | met | met | met in the flow |
+| sample bus input delay | 433 ps | met; port registers 11.1 ps from the mean clock arrival at SS, 7.4 at TT, 7.9 at FF (rule 33.3 ps) | met; 14.7, 6.9, 6.9 ps | met; 14.7, 6.9, 6.9 ps | met; 12.6, 13.0, 12.8 ps | met; 10.7, 8.9, 7.4 ps | met in the flow; 11.7 ps at SS |
+| output bus output delay | 300 ps | met | met | met | met | met | met in the flow |
+| register port input and output delay | 1.6 ns | met | met | met | met | met | met in the flow |
+| clock slew at the registers, TT | 60 ps | met | met | met | met (port clock buffers at most 22 ps at SS in the flow) | met (port clock buffers at most 28 ps at SS in the flow) | 27 ps at SS in the flow |
+| SLVT share of cells | at most 32% | 17.4% at placement | 16.6% at placement | the final revision's cells | 17.4% at placement | 15.3% at placement | 17.7% at placement |
+| utilization, plan's definition | 59% (base revisions), about 64% (final revisions) | 59.0% | 64.8%, spares included | the final revision's cells | 59.1%, spares included | 63.8%, spares included | 63.6%, spares included |
+| static IR drop per rail, SRAMs at 2 mW (estimate) | at most 2.5% | 2.05% (VSS), 1.79% (VDD) | 1.81% (VSS), 1.67% (VDD) | 1.81% (VSS), 1.67% (VDD) | 1.55% (VDD), 1.50% (VSS) | 1.84% (VDD), 1.69% (VSS) | not run |
+| throughput in, samples per 1000 cycles | 1500 (slice), 2250 (three engines) | 1500 | 1500 | 1500 | 2250 | 2250 | not run |
+| throughput out, samples per 1000 cycles | 1200 (slice), 1800 (three engines) | 1200 | 1200 | 1200 | 1800 | 1800 | not run |
+| outline | slice: 33,074 to 33,082 um², `cde_slice3`: 50,510 to 50,518 um² (locked) | 33,078 um² (221.94 x 149.04 um), core 219.78 x 146.88 um | 33,078 um²; outline, pins and pin order: 0 changes against the base's routed DEF; macros and supply wiring the same (checks/same_grid.py) | 33,078 um²; base layers, pins, pin order and outline: 0 changes against the final revision's routed DEF (0 cells added, removed, resized or moved, 24 nets routed again); macros and supply wiring the same | 50,514 um² (275.13 x 183.60 um), core 272.97 x 181.44 um; a locked goal, met | 50,514 um², a locked goal, met; outline, pins and pin order: 0 changes against `cde_slice3`'s routed DEF; macros and supply wiring the same | 50,514 um²; macros and supply wiring the same as `cde_slice3`'s (checks/same_grid.py); the frozen check not run |
 | SRAM macros | 24 (slice), 36 (three engines) | 24 | 24 | 24 | 36 | 36 | 36 |
-| size | about 82,000 placed instances (ceiling 164,000) | 79,223 synthesized cells, 84,793 placed cells | 85,725 synthesized cells, 93,308 placed cells with 1,178 spares | 85,661 synthesized cells, the final revision's 93,308 placed cells | 117,227 synthesized cells, 127,677 placed cells with 1,919 spares | 126,869 synthesized cells, 138,276 placed cells with 1,919 spares | 126,535 synthesized cells (the patched RTL, for the checks), the final revision's 138,276 placed cells |
-| spare cells (about 1% of cell area), within 25 um of every flop | | none | 62 clusters, 1,178 cells, 140 um² (1.0%), farthest flop 24.9 um | 10 of them used | 101 clusters, 1,919 cells, 228 um² (1.2%), farthest flop 24.9 um | 101 clusters, 1,919 cells, 228 um², farthest flop 24.8 um | 27 of them used: 3 `SDFHx1`, 6 `NAND2x1`, 3 `NOR2x1`, 4 `OR2x2`, 1 `AND2x2`, 5 `INVx1`, 2 `AOI22x1`, 1 `AO22x1`, 2 `BUFx2` |
-| power on the workload (estimate) | | 134.9 mW | 138.6 mW | 138.6 mW | 202.6 mW | 207.3 mW | 207.3 mW |
-| coverage, lines and branches | 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 25 of 30 (open), 18 of 20 | 25 of 30 (open), 18 of 20 | 25 of 30 (open), 18 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
+| size | about 82,000 placed instances (ceiling 164,000) | 79,308 synthesized cells, 85,040 placed cells | 85,494 synthesized cells, 91,866 placed cells with 1,178 spares | 85,621 synthesized cells, the final revision's 91,866 placed cells | 117,739 synthesized cells, 128,573 placed cells with 1,824 spares | 126,292 synthesized cells, 137,858 placed cells with 1,919 spares | 1,843 spares |
+| spare cells (about 1% of cell area), within 25 um of every flop | | none | 62 clusters, 1,178 cells, 140 um² (1.0%), farthest flop 24.8 um | 10 of them used | 96 clusters, 1,824 cells, 217 um², farthest flop 24.9 um | 101 clusters, 1,919 cells, 228 um², farthest flop 25.0 um | 97 clusters, 1,843 cells, 219 um², farthest flop 24.8 um |
+| power on the workload (estimate) | | 135.5 mW | 139.0 mW | 139.0 mW | 202.7 mW | 207.6 mW | not run |
+| coverage, lines and branches | 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.3% | not run |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 24 of 30 (open), 18 of 20 | 24 of 30 (open), 18 of 20 | 24 of 30 (open), 18 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | not run |
 
-Utilization as the plan defines it is standard-cell area over the placement rows cut around the macros and their halos, less the channel-mouth blockages, after scan insertion and before timing repair (`make check-floorplan`, `make slice3-final-check-floorplan`). Power and drop are estimates, because the SRAMs have typical views only and are modeled at 2 mW each. The sample bus of `cde_slice3` reaches its first flops along a west edge of 183.6 um, and `smp_valid` feeds a copy in each lane; its routed setup slack at SS is +19.8 ps or more in the flow (run slice3-1).
+Utilization as the plan defines it is standard-cell area over the placement rows cut around the macros and their halos, less the channel-mouth blockages, after scan insertion and before timing repair (`make check-floorplan`, `make slice3-final-check-floorplan`). Power and drop are estimates, because the SRAMs have typical views only and are modeled at 2 mW each. The sample bus of `cde_slice3` reaches its first flops along a west edge of 183.6 um, and `smp_valid` feeds a copy in each lane. The flow's figures for `cde_slice3_metal` come from its own extraction, since its sign-off has not been run on the new layout.
 
-The metal revision's own targets, from its ECO stage's extraction (run slice3-metal-2 at 6de0571, the same at 052f185 in slice3-rebuild-1): the fix's worst setup slack +77.2 ps (`core_rdata[8]`) and hold slack +33.5 ps (`block_enable`), the design's worst +8.7 and +7.9 ps as before the change; 0 base-layer changes; chains of 1,771 to 1,775 flops and one of 122, chain 14 holding the three spare flops; 0 router markers and 0 wiring faults. In signoff-30 every check passes but equivalence, which leaves 72 registers undecided (see Closed and open).
+The three-engine metal revision's metal-only ECO at 2dc01c7 on release 1.4's `cde_slice3_final` had its own targets (run slice3-metal-2 at 6de0571 and slice3-rebuild-1 at 052f185): the fix's worst setup slack +77.2 ps (`core_rdata[8]`) and hold slack +33.5 ps (`block_enable`), 0 base-layer changes, three spare flops in chain 14, and in signoff-30 every check but equivalence passed. That layout is no longer built.
 
 ## Closed and open
 
@@ -87,27 +100,31 @@ Closed:
 - the metal revision as a change in the metal layers of the final revision: base layers, pins, pin order and outline unchanged (frozen check), both netlists equivalent to the patched RTL, scan chains unchanged, its bench from the specification failing on the old behaviour and on two faults
 - hand-off views of all five designs (`make handoff` in the release 1.4 clone: four designs in 3.5 minutes beside the last sign-off, `cde_slice3_final` in 52 seconds after it, and each design's pin order equals its committed file)
 - `cde_slice3`, the three-engine slice for the 64-slice chip: 36 SRAMs, 2250 samples in and 1800 out per 1000 cycles, its outline from its own netlist at 59%, valid and start inside lane 1's pins, spares within 25 um of every flop, every target met in every mode and corner, SIGNOFF PASS (signoff-26), so one flat level fits the machine and `cde_engine` stays unhardened
-- the slice's three revisions and `cde_slice3` rebuilt unchanged, compared with releases 1.2 and 1.3 in every `make signoff`
+- up to release 1.4, the released layouts rebuilt unchanged and compared with their releases in every `make signoff`; since the repair, `make signoff` compares the six rebuilt layouts with [runs/repair_layouts.txt](runs/repair_layouts.txt)
 - the router's wiring check as a hook in tools/, read by the flow gate
 - `cde_slice3_final`, the final drop at three engines in `cde_slice3`'s outline and pins: 64.0% with spares, every target met in every mode and corner, frozen check 0 changes, same macros and grid, SIGNOFF PASS (signoff-27, 68 minutes at 6 jobs, at most 29.4 GB in use), so base and final are each signed off in the same outline and pins at three engines
 - `cde_slice3`'s die area as a locked goal, met by both three-engine designs
-- the port left without its buffer by the tree stage's repair in `cde_slice3_final`, mended by an ECO stage on the routed database (flow/port_eco.tcl)
-- `cde_slice3_metal`, the sideband enable of release 1.5 in the metal and via layers of `cde_slice3_final`: base layers, pins, pin order and outline 0 changes (frozen check), macros and supply wiring the same, every target met in every mode and corner, 26 of 30 mutants, four faults caught, 0 DRC (signoff-30)
+- ports left without their buffer by the tree stage's repair in the three-engine revisions (`reg_wdata[17]` and `reg_wdata[19]` in `cde_slice3_final`, `reg_wdata[13]` in `cde_slice3_metal`), mended by an ECO stage on the routed database (flow/port_eco.tcl), which counts a hold buffer as a port's buffer
+- `cde_slice3_metal`'s sideband enable as a metal-only ECO at 2dc01c7 on release 1.4's `cde_slice3_final`: base layers, pins, pin order and outline 0 changes (frozen check), every check but equivalence passing (signoff-30); the repaired design is laid out anew instead
 - the first fix with spare flops: each on a leaf of its logic's branch that clocks no port register, in a chain step between two flops of that leaf, hold timed again on every pin of both leaves (15.5 ps before, 15.7 ps after), the scan chain check, scan shift and four-state simulations counting them
-- `cde_slice3_final` and `cde_slice3` rebuilt from committed files into an empty build folder equal release 1.4's and release 1.3's routed DEFs (slice3-rebuild-1, slice3-rebuild-2), and both pass the release bars: SIGNOFF PASS with `--release` (signoff-32, signoff-33)
+- at 052f185, `cde_slice3_final` and `cde_slice3` rebuilt from committed files into an empty build folder equal release 1.4's and release 1.3's routed DEFs (slice3-rebuild-1, slice3-rebuild-2), and both passed the release bars (signoff-32, signoff-33)
+- the register reset and engine schedule repair in all six designs, each fault with a test that fails before the repair and passes after it (register port unit bench, three-engine drift sequence)
+- all six designs laid out again from the repaired RTL: `cde_slice3` SIGNOFF PASS (signoff-38) and `cde_slice3_final` SIGNOFF PASS (signoff-39), the slice's three revisions SIGNOFF OPEN on their mutant row alone (signoff-34 to signoff-36); the project's own checks pass on the slice's three revisions
+- port clock buffers of the three-engine designs chosen within a slew bound at the tree stage, so the 24-register output groups stay under the clock slew limit
 
 Open:
-- `cde_slice3_metal` is not signed off: its sign-off's equivalence check leaves 72 of 26,766 registers undecided at patience 8 (78 at 3), bits 5 to 16 of the estimators' pair products. Resynthesis of the patched RTL builds those multipliers in another structure than the final revision's netlist, which a metal-only layout must keep. The row stands in [signoff/pending](signoff/pending) as a limit of the command (`tool:`); the project's own proofs of the resynthesized and the routed netlist against the patched RTL pass in its place, and the command's rtl check passes with 64 random runs for those products
-- release 1.5's release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has not been run. At release 1.4's pace it takes about 340 minutes, within the six hours that a release run may take on this machine but not the five aimed at; at the pace of this release's single three-engine sign-offs (37 to 71 minutes) about 285, not yet measured. The schedule and the memory figures behind it are in the plan, section "Metal revision at three engines"
-- `signoff run --release` ran on the three three-engine designs one at a time at 052f185 (signoff-31 to signoff-33), not in a release run: `cde_slice3` and `cde_slice3_final` pass, `cde_slice3_metal` fails on its pending equivalence row alone. The slice's three revisions have their mutant row pending, which the release bars refuse, so they keep their normal run
-- the mutant check of the slice's three revisions: 25 of 30 against a bar of 26, with the same five survivors. Directed cases, a longer proof time and equivalence proofs of two mutated designs did not replace a survivor; the reasons are in [runs/function_checks.rst](runs/function_checks.rst)
-- the tree stage's setup repair can remove a buffer that stands in for a port's own buffer; only `cde_slice3_final` has the ECO stage that mends it, and the other designs rely on the sign-off command's electrical check, which they pass
-- the placer draws the last stages of engines 0 and 2's estimators toward the output unit in the middle band (42% and 30% of their cells outside their own band); timing is met, and no region constraint was tried
-- the ECO stage's hold repair with spare buffers has run only in a probe with a raised margin (run metal-h): the metal revision of `cde_slice3_final` needed none
+- `cde_slice3_metal`'s new layout (repair-slice3-metal-6) passes the flow gate, the grid comparison, the scan chain check and `--only lock,design,bench`, but its whole sign-off has not been run, so it is not signed off. The pending row on its equivalence comes from the metal-only layout at 2dc01c7 (72 of 26,766 registers undecided there); a layout synthesized from the patched RTL may not need it, and that has not been checked
+- no release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has been made of the repaired designs; the `--release` verdicts of the three-engine designs were taken at 052f185, before the repair
+- the mutant check of the slice's three revisions: 24 of 30 against a bar of 26, with six survivors. Five are those of earlier releases; the sixth holds engine 0's term of the group activity at 0, which engine 1's term covers by reasoning, not by a proof, and no test was found that reaches it ([signoff/pending](signoff/pending))
+- a fall of `reg_rst_n` inside a flop's setup window of a `reg_clk` edge counts as after the following edge, so a cut access can still be acknowledged on that edge; the unit bench places every fall 0.3 ns or more after an edge
+- the drift sequence meets the fault window with today's pipeline delays; its random part is the margin if those change
+- the locked top-level bench judges a core reset during an access by its own rule, not by the interface specification's row; it passes and was not changed
+- the two-engine revisions rely on the sign-off command's electrical check for a port that the tree stage's repair may leave without its buffer; they pass it
+- the mutant patches in tests/mutants, used by the record's equivalence proofs of two mutated designs, were not applied to the repaired RTL
+- the placer draws the last stages of engines 0 and 2's estimators toward the output unit in the middle band; timing is met, and no region constraint was tried
 - the metal revision's bench finds the fault that applies `enable` to each beat with one write of the drain run's sweep only; its register reset run alone does not see `SIDEBAND` reset to 0 (the workload run does); the unit benches do not run on the metal revision's RTL
-- the metal bench sees a read that clears `STATUS` bit 1 in the same cycle as a set only where a block waits exactly one cycle, which the present frame timing gives; the register port's unit bench checks it directly
-- placed cells and power fell less than the hold buffers removed in release 1.1, and the final revision's routed wire length rose with the new chains (2.2% in 1.1, 1.7% more with the spares); neither was looked into further
-- the flow's own drop analysis uses the default switching activity: 1.2% at 69 mW on the placed grid (`make ir`), 5.6% at 379 mW on the routed grid; the sign-off figure on the workload's activity is the one quoted
+- the metal bench sees a read that clears `STATUS` bit 1 in the same cycle as a set only where a block waits exactly one cycle; the register port's unit bench checks it directly
+- the flow's own drop analysis uses the default switching activity; the sign-off figure on the workload's activity is the one quoted
 
 ## Running
 
@@ -115,12 +132,12 @@ Open:
 make test
 ```
 
-runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then runs `cde_slice3_metal`'s ECO stage on that routed database with its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3_final`'s and `--only lock,design,bench`. Rehearsals of `.ci/run` in clean clones with an empty HOME, with 4 threads and 4 sign-off jobs a lane, passed on this machine: commit 052f185 in 22 minutes (run ci-052f185, its first 9 minutes beside a sign-off's last, one-core step) and commit 7a98604, whose later changes are the pending row, the record and documents, in 27 minutes alone, with at most 26.0 GB in use (run ci-7a98604). The other checks of the final and metal revisions and of the three-engine designs, the metal revision's synthesis and equivalence among them, run in `make signoff`.
+runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then builds `cde_slice3_metal`'s layout in the same floorplan and runs its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3`'s and `--only lock,design,bench`. Rehearsals of `.ci/run` in clean clones with an empty HOME, with 4 threads and 4 sign-off jobs a lane: commit 7a98604 passed in 27 minutes alone, with at most 26.0 GB in use (run ci-7a98604). After the repair, a29261f failed after 15 minutes on the engine unit bench, which left the engines' new group activity input open (run ci-a29261f); 09e4069 mends it, and its logic lane alone passed in a clean clone in 10 minutes (run ci-logic-09e4069). No whole rehearsal of the later commits was run; their layout lanes' steps were run one by one on this session's layouts (run records). The other checks of the final and metal revisions and of the three-engine designs run in `make signoff`.
 
-- `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan, with spare cells), `make metal` the metal revision (more patches on a copy of the final revision's sources, the ECO stage on the final revision's routed database, and the patched RTL synthesized for the equivalence checks), `make slice3` the three-engine slice (the patches in `derivative/` on a copy of the RTL and bench, laid out with `flow/cde_slice3_settings.tcl`), `make slice3-final` its final revision (the estimator's, the derivative's and both bench patches on a copy, laid out in `cde_slice3`'s floorplan, with the port buffer ECO as its last stage), `make slice3-metal` its metal revision (the patches in `eco/sideband*.patch` on a copy of the final revision's sources, the ECO stage on its routed database, and the patched RTL synthesized for the equivalence checks).
-- `make signoff` rebuilds the six designs from committed files, compares the slice's three routed DEFs with release 1.2's, `cde_slice3`'s with release 1.3's and `cde_slice3_final`'s with release 1.4's, runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' side by side, then the three three-engine designs one after the other, `cde_slice3` and `cde_slice3_final` with `--release` and `cde_slice3_metal`, which has a pending row that the release bars refuse, without. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
+- `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan, with spare cells), `make metal` the metal revision (more patches on a copy of the final revision's sources, the ECO stage on the final revision's routed database, and the patched RTL synthesized for the equivalence checks), `make slice3` the three-engine slice (the patches in `derivative/` on a copy of the RTL and bench, laid out with `flow/cde_slice3_settings.tcl`), `make slice3-final` its final revision (the estimator's, the derivative's and both bench patches on a copy, laid out in `cde_slice3`'s floorplan, with the port buffer ECO as its last stage), `make slice3-metal` its metal revision (the patches in `eco/sideband*.patch` on a copy of the final revision's sources, laid out as the final revision is).
+- `make signoff` rebuilds the six designs from committed files, compares their routed DEFs with [runs/repair_layouts.txt](runs/repair_layouts.txt), runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' side by side, then the three three-engine designs one after the other, `cde_slice3` and `cde_slice3_final` with `--release` and `cde_slice3_metal`, which has a pending row that the release bars refuse, without. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
 - `make handoff` writes, after `make signoff`, each of the six designs' hand-off views into `build/<design>/handoff/`: database, GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, setup and hold reports per mode and corner, the drop report and the pin order. The pin orders are committed as [doc/cde_slice_pins.csv](doc/cde_slice_pins.csv) and [doc/cde_slice3_pins.csv](doc/cde_slice3_pins.csv).
-- `make image`, `make slice3-image` and `make slice3-final-image` redraw the placement pictures, `make spare-image` the picture of the final revision's spare clusters and `make slice3-metal-spare-image` that of the spares the three-engine metal revision uses.
+- `make image`, `make slice3-image` and `make slice3-final-image` redraw the placement pictures and `make spare-image` the picture of the final revision's spare clusters. The picture of the spares that the three-engine metal revision's ECO used, [doc/images/cde_slice3_metal_spares.png](doc/images/cde_slice3_metal_spares.png), was drawn at 2dc01c7.
 
 ## Tools needed
 
