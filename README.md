@@ -13,7 +13,7 @@
 
 This is the repair of two RTL faults in all six designs, after release 1.4 and the unreleased metal revision of the three-engine slice. A register reset of the shortest specified pulse acknowledged the access it cut after `reg_rst_n` had risen, so every later access returned the previous one's data, and in three-engine traffic with long pauses an engine's frames drifted from the others' and its output FIFO wrote over a lane-2 block before it was sent. The RTL now resets the register port on the first `reg_clk` edge after `reg_rst_n` falls and runs every engine on one frame schedule. All six designs were laid out again from the repaired RTL, and five of them were signed off with `--record` (figures in [runs/signoff.csv](runs/signoff.csv)). The record is [runs/rtl_repair.rst](runs/rtl_repair.rst).
 
-@**`cde_slice3` (signoff-38) and `cde_slice3_final` (signoff-39) are signed off: SIGNOFF PASS** on their repaired layouts, with every check passing, so the base and the final revision at three engines are each signed off in the same outline and pins, and `cde_slice3_final` is the layout that goes to mask. The slice's three revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 24 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons (signoff-34 to signoff-36). **`cde_slice3_metal` is not signed off**: its new layout passes the flow gate, the grid comparison, the scan chain check and the command's function checks, but its whole sign-off has not been run. The project's own checks pass on the slice's three revisions; on the three-engine layouts the scan chain and floorplan checks and equivalence of `cde_slice3_final`'s routed netlist were run and pass. The three-engine figures come from layouts of commit 88a4c77 and the slice's revisions' from 193043a; the later flow changes act on the three-engine settings only.@
+**`cde_slice3` (signoff-38) and `cde_slice3_final` (signoff-39) are signed off: SIGNOFF PASS** on their repaired layouts, with every check passing, so the base and the final revision at three engines are each signed off in the same outline and pins, and `cde_slice3_final` is the layout that goes to mask. The slice's three revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 24 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons (signoff-34 to signoff-36). **`cde_slice3_metal` is not signed off**: its new layout passes the flow gate, the grid comparison, the scan chain check and the command's function checks, but its whole sign-off has not been run. The project's own checks pass on the slice's three revisions; on the three-engine layouts the scan chain and floorplan checks and equivalence of `cde_slice3_final`'s routed netlist were run and pass. The three-engine figures come from layouts of commit 88a4c77 and the slice's revisions' from 193043a; the later flow changes act on the three-engine settings only.@
 
 No release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has been made of the repaired designs. The RTL is frozen at commit a63a02e and repaired at 193043a; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
 
@@ -24,7 +24,7 @@ No release run, one `make signoff` of all six designs from a clean checkout with
 - Register reset (interface specification, sections "Resets" and "Where requests meet"; plan, section "Resets"). `cde_reset_sync` asserts asynchronously for the register reset: its two synchronizer flops clear as soon as `reg_rst_n` falls, so the register port's logic is reset on the first `reg_clk` edge after the fall and no access that the reset cuts is acknowledged. The release still runs through both flops and the four-cycle hold. The core reset's synchronizer is unchanged and acts on the fourth `clk` edge after `rst_n` falls. The two flops are the kit's flop with a clear, which has no scan twin, so chain 15 holds 120 `reg_clk` flops; the scan swap and the scan chain check accept exactly these two, and the register reset's crossing entry names both.
 - Engine schedule (plan, section "Rates and block schedule"; interface specification, section "Three-engine slice"). Every engine's clock enable follows one group activity signal, the OR over the engines of a block waiting or in flight, so all engines start and stop at the same frame ends and keep one frame phase, and no output FIFO writes into a half that the output unit has not read.
 - Tests. The register port's unit bench cuts a read or write with a two-cycle `reg_rst_n` pulse and presents the next access as soon as `reg_rst_n` rises (45 trials), and cuts accesses with longer pulses at several phases (60 trials): with the old synchronizer they fail with 64 and 335 errors. The three-engine bench patch drives the drift sequence (a group into stopped engines, 1,400 idle cycles, a group at full rate, 60 idle cycles and three groups back to back, then random pauses of 1,300 to 1,550 cycles before three to five groups) after its stress run, since the command allows twelve runs: on the old RTL it fails at lane 2's block of the third group, sample 32 onward overwritten. The engine unit bench joins the engines' activity as the slice does. The fault patches on the block control are regenerated on the changed file.
-- Layouts. Every design was built anew with its own make target and scripts: no stage script changed. The slice's metal revision still runs its ECO stage (flow/metal_eco.tcl) on the final revision's new routed database, with 10 spares and 24 nets routed again. The three-engine metal revision's ECO stage (flow/metal3_eco.tcl) stopped at its first structural query on the final revision's new netlist, so that revision is placed and routed anew from its patched sources like the final revision; flow/metal3_eco.tcl stays in the tree, outside the build and CI, and runs at commit 2dc01c7 on release 1.4's database. Only `cde_slice3_metal`'s layout has a lockup latch, so the other configurations no longer allow one. In the three-engine designs the tree stage now chooses each port clock buffer and its tap within 20 ps of the mean and, where it can, 32 ps of slew on the placement estimates, because `cde_slice3_final`'s first sign-off on the repaired layout (signoff-37) failed its clock check with 72 ps of slew at TT on a group of 24 output registers; the port buffer stage counts a hold buffer as a port's buffer. `make signoff` compares the rebuilt routed DEFs with the digests of these layouts in [runs/repair_layouts.txt](runs/repair_layouts.txt) instead of the release digests.
+- Layouts. Every design was built anew with its own make target. The slice's stage scripts are unchanged; the three-engine designs' tree and port buffer stages changed as below. The slice's metal revision still runs its ECO stage (flow/metal_eco.tcl) on the final revision's new routed database, with 10 spares and 24 nets routed again. The three-engine metal revision's ECO stage (flow/metal3_eco.tcl) stopped at its first structural query on the final revision's new netlist, so that revision is placed and routed anew from its patched sources like the final revision; flow/metal3_eco.tcl stays in the tree, outside the build and CI, and runs at commit 2dc01c7 on release 1.4's database. Only `cde_slice3_metal`'s layout has a lockup latch, so the other configurations no longer allow one. In the three-engine designs the tree stage now chooses each port clock buffer and its tap within 20 ps of the mean and, where it can, 32 ps of slew on the placement estimates, because `cde_slice3_final`'s first sign-off on the repaired layout (signoff-37) failed its clock check with 72 ps of slew at TT on a group of 24 output registers; the port buffer stage counts a hold buffer as a port's buffer. `make signoff` compares the rebuilt routed DEFs with the digests of these layouts in [runs/repair_layouts.txt](runs/repair_layouts.txt) instead of the release digests.
 - The interface specification also states the core reset's effect on an access that the core has performed, the register access time in `reg_clk` edges, `STATUS` bit 2 after a core reset, and that `reg_clk` must run at 250 MHz while an access is outstanding or `reg_rst_n` is low.
 
 ### Metal revision of the three-engine slice
