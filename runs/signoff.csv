@@ -58,19 +58,19 @@ cde_slice3_metal,bench_power_from_ns,14912
 cde_slice3_metal,bench_power_to_ns,17632
 cde_slice3_metal,bench_samples_in_per_kcycle,2250
 cde_slice3_metal,bench_samples_out_per_kcycle,1800
-cde_slice3_metal,cell_area_um2,21344.6
+cde_slice3_metal,cell_area_um2,21279.2
 cde_slice3_metal,core_area_um2,49527.7
 cde_slice3_metal,die_area_um2,50513.9
-cde_slice3_metal,excepted_endpoints,684
+cde_slice3_metal,excepted_endpoints,688
 cde_slice3_metal,exceptions,22
-cde_slice3_metal,hold_slack_ns,0.007491
+cde_slice3_metal,hold_slack_ns,0.003516
 cde_slice3_metal,max_delays_ns,5.2667
 cde_slice3_metal,period_ns,0.6667
-cde_slice3_metal,power_mw,207.298
-cde_slice3_metal,setup_slack_ns,0.01135
-cde_slice3_metal,synth_cells,126535
-cde_slice3_metal,timed_endpoints,111908
-cde_slice3_metal,wire_length_um,563911
+cde_slice3_metal,power_mw,207.361
+cde_slice3_metal,setup_slack_ns,0.014168
+cde_slice3_metal,synth_cells,126356
+cde_slice3_metal,timed_endpoints,111902
+cde_slice3_metal,wire_length_um,558189
 cde_slice_final,bench_cycles,31937
 cde_slice_final,bench_power_from_ns,14912
 cde_slice_final,bench_power_to_ns,19766

@@ -191,13 +191,13 @@ test-slice3-metal: slice3-metal-layout
 # The whole sign-off of the six designs: the layouts to GDS from committed files, the comparison of the rebuilt
 # layouts with the digests of the repaired layouts in runs/repair_layouts.txt, the sign-off command in full on each, then the project's own checks. It
 # runs outside CI. Memory sets the schedule: a two-engine sign-off took up to 19.6 GB at 6 jobs and 18.4 GB at 4
-# (runs mem-slice-6 and mem-slice-4), a three-engine one 29.4 to 33.3 GB at 6 (signoff-27, signoff-29), and the
+# (runs mem-slice-6 and mem-slice-4), a three-engine one 31.9 to 34.3 GB at 6 (signoff-38 to signoff-40), and the
 # machine has 47 GB. So two two-engine sign-offs may run side by side, or one beside the three-engine layouts, but
 # no two-engine sign-off beside a three-engine one. The three-engine sign-offs run last, one after the other, with
-# the release bars where nothing of the design is pending: the release bars refuse any pending row, so the metal
-# revision, whose equivalence row is pending, keeps its normal run, as the slice's revisions do with their mutant
-# row. No run here writes runs/signoff.csv: the command takes a record only in a run of its own, and every
-# sign-off below holds its design's figures to the committed file.
+# the release bars, since nothing of those designs is pending. The release bars refuse any pending row, so the
+# slice's revisions, whose mutant row is pending, keep the normal run. No run here writes runs/signoff.csv: the
+# command takes a record only in a run of its own, and every sign-off below holds its design's figures to the
+# committed file.
 SIGNOFF_FULL_JOBS ?= 6
 REPAIR_LAYOUTS := runs/repair_layouts.txt
 
@@ -249,7 +249,7 @@ signoff-three-engines: slice3-layouts
 	    $(SLICE3_FINAL_DIR)/logs/7_route.log $(SLICE3_FINAL_DIR)/logs/8_final.log $(SLICE3_FINAL_DIR)/reports/route_wiring.rpt \
 	    $(SLICE3_FINAL_DIR)/reports/port_eco_wiring.rpt
 	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_FINAL_DIR)/8_final.def
-	signoff run signoff/$(SLICE3_METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS)
+	signoff run signoff/$(SLICE3_METAL_DESIGN).toml -j $(SIGNOFF_FULL_JOBS) --release
 	$(SLICE3_METAL_MAKE) check-floorplan test-checks
 	python3 checks/flow_gate.py --design $(SLICE3_METAL_DESIGN) $(SLICE3_METAL_DIR)/logs/4_place.log \
 	    $(SLICE3_METAL_DIR)/logs/7_route.log $(SLICE3_METAL_DIR)/logs/8_final.log $(SLICE3_METAL_DIR)/reports/route_wiring.rpt \
