@@ -2039,7 +2039,7 @@ Release run
 ``make signoff`` covers six designs. In sequence it is about 412 minutes at
 release 1.4's pace, past the six hours that a release run may take on this
 machine (finding M3-1), so sign-offs run side by side where memory allows.
-A two-engine sign-off was measured before the schedule was set:
+Measured sign-offs, 6 jobs unless named:
 
 .. list-table::
    :header-rows: 1
@@ -2056,49 +2056,37 @@ A two-engine sign-off was measured before the schedule was set:
      - 4
      - 18.4 GB
      - 63 minutes
-   * - ``cde_slice3_final`` (signoff-27)
+   * - ``cde_slice``, ``cde_slice_final``, ``cde_slice_metal`` after the
+       repair (signoff-34 to signoff-36)
      - 6
-     - 29.4 GB
-     - 68 minutes
-   * - ``cde_slice3_metal`` (signoff-29, cut off after 32 minutes)
-     - 6
-     - 33.3 GB in use on the machine
      -
-   * - ``cde_slice3_metal`` (signoff-31, ``--release``)
+     - 23, 25 and 27 minutes
+   * - ``cde_slice3``, ``cde_slice3_final``, ``cde_slice3_metal`` after
+       the repair (signoff-38 to signoff-40)
      - 6
-     - 31.6 GB in use on the machine once own checks beside its first
-       12 minutes had ended
-     - 71 minutes
+     - 31.9, 34.3 and 34.0 GB in use on the machine
+     - 35, 38 and 41 minutes
 
 The peaks are the sum over the run's processes, sampled every 5 s. Fewer
 jobs barely lower the peak, which comes from single large steps. A
-two-engine and a three-engine sign-off need about 48 GB together, more than
+two-engine and a three-engine sign-off need about 54 GB together, more than
 the machine's 47 GB, so they never overlap. Two two-engine sign-offs need
 about 39 GB and may. The schedule that ``make signoff`` enforces is:
 
 * all six layouts in two lanes, the two-engine ones first in theirs,
 * the base revision's sign-off beside the three-engine layouts,
 * the final and metal revisions' sign-offs side by side,
-* the three three-engine sign-offs one after the other, with
-  ``--release`` where nothing of the design is pending.
+* the three three-engine sign-offs one after the other, each with
+  ``--release``.
 
-The release bars refuse any pending row. The metal revision's equivalence
-item is pending (a limit of the command, signoff-30), so its sign-off in the
-release run is the normal one, as the slice's revisions keep theirs with
-their mutant row; its ``--release`` verdict was taken in a run of its own
-(signoff-31).
+The release bars refuse any pending row, so the slice's three revisions,
+whose mutant row is pending, keep the normal run. Nothing of the
+three-engine designs is pending: the metal revision's equivalence row of
+the metal-only layout (signoff-30) was removed once its new layout's
+equivalence passed (signoff-40).
 
-At the measured pace that is about 30 + 52 + 52 + 3 x 68, or about 340
-minutes, within the six hours but not the five that were aimed at. The
-metal revision's sign-off took 70 and 71 minutes (signoff-30, signoff-31),
-most of it the equivalence proof that ends undecided, and ``cde_slice3``'s
-and ``cde_slice3_final``'s sign-offs with ``--release`` took 39 and 37
-minutes when each ran alone (signoff-33, signoff-32). At those times the
-three-engine chain is about 150 minutes and the whole run about 285, under
-the five hours; this has not been measured in a release run. At release
-1.4's pace the three-engine chain is about 210 minutes. It cannot share
-the machine with a two-engine sign-off. Running the three-engine sign-offs
-at more jobs is untried.
+At the pace of the repaired designs' sign-offs the three-engine chain is
+about 115 minutes and its own checks about 15 more.
 
 The command refuses ``--record`` together with ``--release``, since a
 release compares its figures with the record. No run of ``make signoff``

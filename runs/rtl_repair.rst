@@ -212,6 +212,29 @@ at 6 jobs, one three-engine run at a time.
    signoff-37  SIGNOFF FAIL cde_slice3_final: 29 passed; failed: clocks   35 min
    signoff-38  SIGNOFF PASS cde_slice3: 29 passed                         35 min
    signoff-39  SIGNOFF PASS cde_slice3_final: 30 passed                   38 min
+   signoff-40  SIGNOFF PASS cde_slice3_metal: 30 passed                   41 min
+
+``cde_slice3_metal``'s sign-off (signoff-40, on repair-slice3-metal-6)
+proved all 26,766 registers' next states, 99 outputs and 4,167 macro inputs
+of the routed netlist equal to the synthesized one:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 729 s
+   PASS  frozen       3 of 3 items passed, 371 s
+   PASS  faults       4 of 4 items passed, 213 s
+   SIGNOFF PASS cde_slice3_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The pending row on its equivalence came from the metal-only layout at
+2dc01c7 (signoff-30), whose kept netlist held the estimators' products in
+another structure than the patched RTL's synthesis. The new layout is
+synthesized from the patched RTL, the proof decides every register, and
+the row is removed. Its worst hold slack is +3.5 ps at FF on
+``smp_data[43]`` to its port register (+6.8 ps in the flow's extraction);
+setup is +14.2 ps, the port registers lie within 12.6 ps of the mean at SS,
+clock slew is at most 32.5 ps at TT, drop 1.48% on VDD and 1.44% on VSS,
+power 207.4 mW on the workload, and the frozen check finds 0 changes of
+outline, pins and pin order against ``cde_slice3``'s routed DEF.
 
 The slice's three revisions catch 24 of 30 mutants against a bar of 26.
 Five survivors are those of earlier releases. The sixth holds engine 0's
@@ -224,10 +247,10 @@ The project's own checks of the slice's three revisions (repair-own-1) pass:
 scan chains and their balance, the floorplan check, scan shift through all
 16 chains, the four-state run (0 errors), equivalence of the synthesized and
 the routed netlist with the RTL, and the clock report. On the three-engine
-layouts the scan chain and floorplan checks pass, and equivalence of
-``cde_slice3_final``'s routed netlist; their scan shift, four-state and clock
-report runs were not repeated. ``cde_slice3_metal``'s whole sign-off was not
-run.
+layouts (repair-own-2 and repair-own-3) the scan chain and floorplan checks,
+scan shift through all 16 chains, the four-state run (0 errors), the clock
+report and equivalence of the synthesized and the routed netlist with the
+RTL pass.
 
 Before and after
 ----------------
@@ -281,15 +304,17 @@ three-engine metal revision, signoff-30; after are this record's runs.
      - 207.3 / 207.6
      - 26 / 26 of 30
    * - cde_slice3_metal
-     - +11.35 / not run
-     - +7.5 / not run
-     - 12.0 / not run
-     - 1.66 / 1.58% / not run
-     - 207.3 / not run
-     - 26 / not run
+     - +11.35 / +14.2
+     - +7.5 / +3.5
+     - 12.0 / 12.6
+     - 1.66 / 1.58 to 1.48 / 1.44%
+     - 207.3 / 207.4
+     - 26 / 26 of 30
 
 Setup slack fell by 6.7 ps in the three-engine base and by about 4 to 6 ps
-in the slice's revisions, and every figure stays within its limit. The new
+in the slice's revisions, and every figure stays within its limit. Hold in
+the three-engine metal revision fell by 4 ps to +3.5 ps, on an input port
+path at FF. The new
 layouts place and route differently, and the worst paths were not traced to
 a cause.
 

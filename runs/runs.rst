@@ -1032,3 +1032,23 @@ are not measured before the clock tree and routing.
      - 0
      - 31,885
      - rtl_repair (PASS; 38 minutes, 34.3 GB in use)
+   * - repair-own-3
+     - a2a9e14
+     - own checks of the three three-engine layouts: scan shift through all 16 chains, four-state run, clock report, equivalence of the synthesized and the routed netlist with the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (all pass; 10 minutes)
+   * - signoff-40
+     - a2a9e14
+     - whole sign-off of cde_slice3_metal on repair-slice3-metal-6, recorded
+     - +14.2
+     - 0.0
+     - +3.5 (func and shift, FF)
+     - 0
+     - 0
+     - 31,885
+     - rtl_repair (PASS; 41 minutes, 34.0 GB in use)
