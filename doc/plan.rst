@@ -2061,23 +2061,29 @@ Measured sign-offs, 6 jobs unless named:
      - 6
      -
      - 23, 25 and 27 minutes
+   * - ``cde_slice_final`` and ``cde_slice_metal`` side by side (release-1)
+     - 6 each
+     - 47.9 GB in use on the machine
+     - 24 minutes
    * - ``cde_slice3``, ``cde_slice3_final``, ``cde_slice3_metal`` after
        the repair (signoff-38 to signoff-40)
      - 6
      - 31.9, 34.3 and 34.0 GB in use on the machine
      - 35, 38 and 41 minutes
 
-The peaks are the sum over the run's processes, sampled every 5 s. Fewer
-jobs barely lower the peak, which comes from single large steps. A
-two-engine and a three-engine sign-off need about 54 GB together, more than
-the machine's 47 GB, so they never overlap. Two two-engine sign-offs need
-about 39 GB and may. The schedule that ``make signoff`` enforces is:
+The peaks are the sum over the run's processes, sampled every 5 s, in
+decimal GB; the machine has 50.7 GB (47.2 GiB). Fewer jobs barely lower the
+peak, which comes from single large steps. A two-engine and a three-engine
+sign-off need about 54 GB together, so they never overlap. Two two-engine
+sign-offs side by side reached 47.9 GB in use in the release run release-1,
+in their first minutes, where the earlier single runs had suggested about
+39 GB. The schedule that ``make signoff`` enforces is therefore:
 
 * all six layouts in two lanes, the two-engine ones first in theirs,
-* the base revision's sign-off beside the three-engine layouts,
-* the final and metal revisions' sign-offs side by side,
-* the three three-engine sign-offs one after the other, each with
-  ``--release``.
+* the base revision's sign-off beside the three-engine layouts, which end
+  in its first minutes,
+* then every sign-off alone: the final and the metal revision's, then the
+  three three-engine ones, each with ``--release``.
 
 The release bars refuse any pending row, so the slice's three revisions,
 whose mutant row is pending, keep the normal run. Nothing of the
@@ -2085,8 +2091,13 @@ three-engine designs is pending: the metal revision's equivalence row of
 the metal-only layout (signoff-30) was removed once its new layout's
 equivalence passed (signoff-40).
 
-At the pace of the repaired designs' sign-offs the three-engine chain is
-about 115 minutes and its own checks about 15 more.
+The release run release-1, at commit 9e23b53 in a clean clone with an empty
+build folder and HOME, took 192 minutes with the final and metal revisions'
+sign-offs side by side: the six layouts in 20 minutes, the base revision's
+sign-off and checks to 43 minutes, the final and metal revisions' to 70,
+then 36 to 43 minutes for each three-engine sign-off with its checks. Run
+one after the other, the two-engine revisions' sign-offs add about 25
+minutes, about 220 minutes in all.
 
 The command refuses ``--record`` together with ``--release``, since a
 release compares its figures with the record. No run of ``make signoff``

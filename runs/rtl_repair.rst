@@ -252,6 +252,36 @@ scan shift through all 16 chains, the four-state run (0 errors), the clock
 report and equivalence of the synthesized and the routed netlist with the
 RTL pass.
 
+Release run
+-----------
+
+Run release-1 ran ``make -j2 signoff THREADS=7 SIGNOFF_FULL_JOBS=6`` at
+commit 9e23b53 in a clean clone with an empty build folder and an empty
+HOME. It ended with exit 0 after 192 minutes:
+
+.. code-block:: text
+
+   LAYOUT DIGEST PASS   (cde_slice, cde_slice_final, cde_slice_metal)
+   SIGNOFF OPEN cde_slice (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN cde_slice_final (not signed off): 29 passed; open: mutants
+   SIGNOFF OPEN cde_slice_metal (not signed off): 29 passed; open: mutants
+   LAYOUT DIGEST PASS   (cde_slice3, cde_slice3_final, cde_slice3_metal)
+   SIGNOFF PASS cde_slice3: 29 passed                 (--release)
+   SIGNOFF PASS cde_slice3_final: 30 passed           (--release)
+   SIGNOFF PASS cde_slice3_metal: 30 passed           (--release)
+
+Each run's record check held its figures to runs/signoff.csv (20 of 20
+items each), and the project's own checks (scan chains, floorplan, scan
+shift, four-state run, equivalence, clock report, flow gate, grid
+comparison) passed on all six designs. The clone lies outside the
+project's working folder, where the sign-off command finds no lock, so its
+lock check was N/A in this run; the runs above compared it and passed.
+
+Memory in use peaked at 47.9 GB, of the machine's 50.7 GB, in the first
+minutes of the final and metal revisions' sign-offs, which ran side by
+side. ``make signoff`` now runs them one after the other; that schedule has
+not been run as a whole.
+
 Before and after
 ----------------
 

@@ -1052,3 +1052,13 @@ are not measured before the clock tree and routing.
      - 0
      - 31,885
      - rtl_repair (PASS; 41 minutes, 34.0 GB in use)
+   * - release-1
+     - 9e23b53 (clean clone)
+     - make signoff: six layouts rebuilt from committed files into an empty build folder, whole sign-off and own checks of each
+     - +5.4 (worst, cde_slice3)
+     - 0.0
+     - +3.5 (cde_slice3_metal, FF)
+     - 0
+     - 0
+     -
+     - rtl_repair (digests equal; three-engine designs PASS under --release, slice revisions OPEN on mutants; 192 minutes, 47.9 GB in use)

@@ -192,8 +192,9 @@ test-slice3-metal: slice3-metal-layout
 # layouts with the digests of the repaired layouts in runs/repair_layouts.txt, the sign-off command in full on each, then the project's own checks. It
 # runs outside CI. Memory sets the schedule: a two-engine sign-off took up to 19.6 GB at 6 jobs and 18.4 GB at 4
 # (runs mem-slice-6 and mem-slice-4), a three-engine one 31.9 to 34.3 GB at 6 (signoff-38 to signoff-40), and the
-# machine has 47 GB. So two two-engine sign-offs may run side by side, or one beside the three-engine layouts, but
-# no two-engine sign-off beside a three-engine one. The three-engine sign-offs run last, one after the other, with
+# machine has 50.7 GB (47.2 GiB). Two two-engine sign-offs side by side reached 47.9 GB in use in the release run
+# release-1, too close to that, so every sign-off runs alone; only the base revision's overlaps the three-engine
+# layouts, which end early in it. The three-engine sign-offs run last, one after the other, with
 # the release bars, since nothing of those designs is pending. The release bars refuse any pending row, so the
 # slice's revisions, whose mutant row is pending, keep the normal run. No run here writes runs/signoff.csv: the
 # command takes a record only in a run of its own, and every sign-off below holds its design's figures to the
@@ -209,13 +210,14 @@ signoff:
 
 slice3-layouts: slice3 slice3-final slice3-metal
 
-# The base revision's sign-off runs beside the three-engine layouts, then the final and metal revisions' side by
-# side.
+# The base revision's sign-off runs beside the three-engine layouts, then the final and metal revisions' one after
+# the other.
 signoff-two-engines: gds final metal
 	python3 checks/layout_digest.py check $(REPAIR_LAYOUTS) $(DESIGN)=$(BUILD_DIR)/8_final.def \
 	    $(FINAL_DESIGN)=$(FINAL_DIR)/8_final.def $(METAL_DESIGN)=$(METAL_DIR)/8_final.def
 	$(MAKE) signoff-slice-base
-	$(MAKE) -j 2 signoff-slice-final signoff-slice-metal
+	$(MAKE) signoff-slice-final
+	$(MAKE) signoff-slice-metal
 
 signoff-slice-base:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_FULL_JOBS)

@@ -15,7 +15,7 @@ This is the repair of two RTL faults in all six designs, after release 1.4 and t
 
 **The three three-engine designs are signed off: SIGNOFF PASS** on their repaired layouts, with every check passing: `cde_slice3` (signoff-38), `cde_slice3_final` (signoff-39) and `cde_slice3_metal` (signoff-40), each in `cde_slice3`'s outline and pins, and `cde_slice3_final` is the layout that goes to mask. `cde_slice3_metal`'s equivalence check, which the metal-only layout of release 1.4's netlist had left undecided on 72 registers, proves all 26,766 on the new layout, so its pending row is removed. The slice's three revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 24 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons (signoff-34 to signoff-36). The project's own checks pass on all six layouts (runs repair-own-1 to repair-own-3). The three-engine figures come from layouts of commit 88a4c77 and the slice's revisions' from 193043a; the later flow changes act on the three-engine settings only.
 
-No release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has completed on the repaired designs. The RTL is frozen at commit a63a02e and repaired at 193043a; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
+The release run release-1, one `make signoff` of all six designs at commit 9e23b53 in a clean clone with an empty build folder and an empty HOME, passed in 192 minutes: the six rebuilt routed DEFs equal [runs/repair_layouts.txt](runs/repair_layouts.txt), `cde_slice3`, `cde_slice3_final` and `cde_slice3_metal` end SIGNOFF PASS under `--release`, with their figures held to the record (record check 20 of 20 each), the slice's three revisions SIGNOFF OPEN on the mutant row alone, and the project's own checks pass on all six. In that clone, outside the project's working folder, the sign-off command found no lock to compare, so its lock check was N/A there; it passed in the working folder's runs (signoff-34 to signoff-40). The run reached 47.9 GB in use while the final and metal revisions' sign-offs ran side by side, so `make signoff` now runs them one after the other (about 25 minutes more, not yet measured in a release run). The RTL is frozen at commit a63a02e and repaired at 193043a; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
 
 ## Changes since release 1.4
 
@@ -36,7 +36,7 @@ This change was made at commits 6de0571 to 2dc01c7 on release 1.4's layouts, whi
 - At 2dc01c7 the ECO stage (flow/metal3_eco.tcl) finds the netlist's own address, cycle and load terms by structure and wires 27 spares in `cde_slice3_final`'s routed database: 3 `SDFHx1`, 6 `NAND2x1`, 3 `NOR2x1`, 4 `OR2x2`, 1 `AND2x2`, 5 `INVx1`, 2 `AOI22x1`, 1 `AO22x1` and 2 `BUFx2` for the 174 um crossing of the enable level. 0 cells are added, removed, resized or moved, and 65 nets are routed again.
 - The first fix with spare flops, at 2dc01c7: each takes its clock from a leaf of the branch whose logic it joins that clocks no port register, its scan enable from its neighbours, and a place in a chain step between two flops of its leaf. All three went into chain 14 (1,772 to 1,775 stages). The scan chain check counts spare flops apart for the balance rule, and the scan shift and four-state simulations count them. Hold on every pin of the two leaves was 15.5 ps before and 15.7 ps after the change, so no spare buffer was needed.
 - The equivalence tool pairs registers by name: the project's own proof of the routed netlist runs on a copy in which the spare flops carry their registers' names (checks/register_names.py).
-- `make signoff` covers six designs. From measured peaks (a two-engine sign-off 19.6 GB at 6 jobs, a three-engine one 31.9 to 34.3 GB after the repair) it runs the two-engine sign-offs beside the three-engine layouts and beside each other, then the three-engine sign-offs one after the other, with `--release`. The command refuses `--record` with `--release`, so each design's figures come from a recorded run of its own.
+- `make signoff` covers six designs. From measured peaks (a two-engine sign-off 19.6 GB at 6 jobs, a three-engine one 31.9 to 34.3 GB after the repair) it runs the base revision's sign-off beside the three-engine layouts and every other sign-off alone, the three-engine ones with `--release`; two two-engine sign-offs side by side reached 47.9 GB in use in release-1. The command refuses `--record` with `--release`, so each design's figures come from a recorded run of its own.
 - CI's fourth lane also builds the metal revision's layout and runs its scan chain check, gate, grid comparison and `--only lock,design,bench`; equivalence of its routed netlist runs in `make signoff`.
 - The plan says which designs rely on the sign-off command's electrical check for a port that the tree stage's repair may leave without its buffer: all but the two three-engine revisions, which have the port buffer stage.
 - Review findings M3-1 to M3-7 are in [doc/design_review.rst](doc/design_review.rst), and the picture of the used spares is [doc/images/cde_slice3_metal_spares.png](doc/images/cde_slice3_metal_spares.png).
@@ -110,11 +110,12 @@ Closed:
 - at 052f185, `cde_slice3_final` and `cde_slice3` rebuilt from committed files into an empty build folder equal release 1.4's and release 1.3's routed DEFs (slice3-rebuild-1, slice3-rebuild-2), and both passed the release bars (signoff-32, signoff-33)
 - the register reset and engine schedule repair in all six designs, each fault with a test that fails before the repair and passes after it (register port unit bench, three-engine drift sequence)
 - all six designs laid out again from the repaired RTL: `cde_slice3` (signoff-38), `cde_slice3_final` (signoff-39) and `cde_slice3_metal` (signoff-40) SIGNOFF PASS, the slice's three revisions SIGNOFF OPEN on their mutant row alone (signoff-34 to signoff-36); the project's own checks pass on all six layouts
+- release run release-1 at 9e23b53: all six designs rebuilt from committed files equal the recorded layouts, the three three-engine designs SIGNOFF PASS under `--release`, in 192 minutes
 - `cde_slice3_metal`'s equivalence: on its new layout, synthesized from the patched RTL, the sign-off command proves all 26,766 registers (signoff-40), and the pending row of the metal-only layout is removed
 - port clock buffers of the three-engine designs chosen within a slew bound at the tree stage, so the 24-register output groups stay under the clock slew limit
 
 Open:
-- no release run, one `make signoff` of all six designs from a clean checkout with an empty build folder, has completed on the repaired designs; the `--release` verdicts of `cde_slice3` and `cde_slice3_final` were taken at 052f185, before the repair, and `cde_slice3_metal`'s new layout has not had one
+- the schedule of `make signoff` with the final and metal revisions' sign-offs one after the other has not been run as a whole; release-1 ran them side by side
 - `cde_slice3_metal`'s hold slack is +3.5 ps at FF in sign-off (`smp_data[43]` to its port register), against +6.8 ps in the flow's extraction; it passes, with the least margin of the six designs
 - the mutant check of the slice's three revisions: 24 of 30 against a bar of 26, with six survivors. Five are those of earlier releases; the sixth holds engine 0's term of the group activity at 0, which engine 1's term covers by reasoning, not by a proof, and no test was found that reaches it ([signoff/pending](signoff/pending))
 - a fall of `reg_rst_n` inside a flop's setup window of a `reg_clk` edge counts as after the following edge, so a cut access can still be acknowledged on that edge; the unit bench places every fall 0.3 ns or more after an edge
@@ -136,7 +137,7 @@ make test
 runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then builds `cde_slice3_metal`'s layout in the same floorplan and runs its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3`'s and `--only lock,design,bench`. Rehearsals of `.ci/run` in clean clones with an empty HOME, with 4 threads and 4 sign-off jobs a lane: commit 7a98604 passed in 27 minutes alone, with at most 26.0 GB in use (run ci-7a98604). After the repair, a29261f failed after 15 minutes on the engine unit bench, which left the engines' new group activity input open (run ci-a29261f); 09e4069 mends it, and its logic lane alone passed in a clean clone in 10 minutes (run ci-logic-09e4069). The landing CI run of a2a9e14 passed in 37 minutes; the later commits change the records, the documents and `make signoff`'s bars only. The other checks of the final and metal revisions and of the three-engine designs run in `make signoff`.
 
 - `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan, with spare cells), `make metal` the metal revision (more patches on a copy of the final revision's sources, the ECO stage on the final revision's routed database, and the patched RTL synthesized for the equivalence checks), `make slice3` the three-engine slice (the patches in `derivative/` on a copy of the RTL and bench, laid out with `flow/cde_slice3_settings.tcl`), `make slice3-final` its final revision (the estimator's, the derivative's and both bench patches on a copy, laid out in `cde_slice3`'s floorplan, with the port buffer ECO as its last stage), `make slice3-metal` its metal revision (the patches in `eco/sideband*.patch` on a copy of the final revision's sources, laid out as the final revision is).
-- `make signoff` rebuilds the six designs from committed files, compares their routed DEFs with [runs/repair_layouts.txt](runs/repair_layouts.txt), runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' side by side, then the three three-engine designs one after the other, each with `--release`. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
+- `make signoff` rebuilds the six designs from committed files, compares their routed DEFs with [runs/repair_layouts.txt](runs/repair_layouts.txt), runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' one after the other, then the three three-engine designs one after the other, each with `--release`. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
 - `make handoff` writes, after `make signoff`, each of the six designs' hand-off views into `build/<design>/handoff/`: database, GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, setup and hold reports per mode and corner, the drop report and the pin order. The pin orders are committed as [doc/cde_slice_pins.csv](doc/cde_slice_pins.csv) and [doc/cde_slice3_pins.csv](doc/cde_slice3_pins.csv).
 - `make image`, `make slice3-image` and `make slice3-final-image` redraw the placement pictures and `make spare-image` the picture of the final revision's spare clusters. The picture of the spares that the three-engine metal revision's ECO used, [doc/images/cde_slice3_metal_spares.png](doc/images/cde_slice3_metal_spares.png), was drawn at 2dc01c7.
 
