@@ -1062,3 +1062,13 @@ are not measured before the clock tree and routing.
      - 0
      -
      - rtl_repair (digests equal; three-engine designs PASS under --release, slice revisions OPEN on mutants; 192 minutes, 47.9 GB in use)
+   * - ci-213345b
+     - 213345b (clean clone)
+     - rehearsal of .ci/run with an empty HOME, 4 threads and 4 sign-off jobs a lane
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (passed; 37 minutes, 21.6 GB in use)
