@@ -309,7 +309,6 @@ different change at each size:
      - ``cde_slice3_metal``
      - ``SIDEBAND`` enable for the estimator's words
 
-The fix wires 27 spare cells, three of them spare flops. Each flop hangs on
-a clock leaf of the logic it joins, and the three sit on chain 14, which
-holds 1,775 flops instead of 1,772. The tester's patterns for this revision
-must be written from its own netlist.
+Chains 0 to 14 hold 1,771 or 1,772 flops and chain 15 the 120 ``reg_clk``
+flops. The tester's patterns for this revision must be written from its own
+netlist.

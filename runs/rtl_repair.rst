@@ -250,7 +250,18 @@ the routed netlist with the RTL, and the clock report. On the three-engine
 layouts (repair-own-2 and repair-own-3) the scan chain and floorplan checks,
 scan shift through all 16 chains, the four-state run (0 errors), the clock
 report and equivalence of the synthesized and the routed netlist with the
-RTL pass.
+RTL pass. Lines of the scan shift log of ``cde_slice3_metal`` in
+repair-own-3 give the revision's chain lengths as it is now laid out:
+
+.. code-block:: text
+
+   PASS chain 0: 1771 stages, 257 bits
+   PASS chain 2: 1772 stages, 256 bits
+   PASS chain 14: 1772 stages, 256 bits
+   PASS chain 15: 120 stages, 1908 bits
+   16 passed, 0 failed
+
+Chains 0 to 14 hold 1,771 or 1,772 stages, as in ``cde_slice3_final``.
 
 Release run
 -----------
