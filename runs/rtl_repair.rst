@@ -243,6 +243,23 @@ engines take a group's blocks in the same cycle and engine 0's block is read
 out first. This is reasoning, not a proof. The three-engine designs catch 26
 of 30 and 17 of 20.
 
+The mutant patches in tests/mutants were brought to the repaired RTL (hunk
+offsets only) and their equivalence proofs run again with
+``tools/mutant_equiv.sh`` at 2 threads (mutant-proof-2). Both end as before
+at a macro input that no output reads, and a control with the same
+parameters and no mutation proves equal:
+
+.. code-block:: text
+
+   mutant engine0_coef_clock_enable: NOT-EQUIVALENT, exit 1
+   differs: g_engine[0].u_engine.u_multiply.u_coefficients.u_macro.wd_in[62] in frame 86
+   mutant engine1_read_after_write: NOT-EQUIVALENT, exit 1
+   differs: g_engine[1].u_engine.u_reorder.g_bank[0].u_bank.u_macro.wd_in[22] in frame 1202
+   mutant parameters_only: EQUIVALENT, exit 0
+
+So neither survivor is replaced, and the mutant row stays in
+signoff/pending. The witnesses were not traced.
+
 The project's own checks of the slice's three revisions (repair-own-1) pass:
 scan chains and their balance, the floorplan check, scan shift through all
 16 chains, the four-state run (0 errors), equivalence of the synthesized and

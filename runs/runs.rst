@@ -1072,3 +1072,13 @@ are not measured before the clock tree and routing.
      -
      -
      - rtl_repair (passed; 37 minutes, 21.6 GB in use)
+   * - mutant-proof-2
+     - e334cc3
+     - equivalence of the two mutated designs of tests/mutants, brought to the repaired RTL, and a control with their parameters only
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (both NOT-EQUIVALENT at a macro input, control EQUIVALENT; no survivor replaced)

@@ -113,6 +113,7 @@ Closed:
 - release run release-1 at 9e23b53: all six designs rebuilt from committed files equal the recorded layouts, the three three-engine designs SIGNOFF PASS under `--release`, in 192 minutes
 - `cde_slice3_metal`'s equivalence: on its new layout, synthesized from the patched RTL, the sign-off command proves all 26,766 registers (signoff-40), and the pending row of the metal-only layout is removed
 - port clock buffers of the three-engine designs chosen within a slew bound at the tree stage, so the 24-register output groups stay under the clock slew limit
+- the equivalence proofs of the two mutated designs in tests/mutants, run again on the repaired RTL: both differ only at a macro input that no output reads, as before, and a control with their parameters alone proves equal (mutant-proof-2), so no survivor is replaced
 
 Open:
 - the schedule of `make signoff` with the final and metal revisions' sign-offs one after the other has not been run as a whole; release-1 ran them side by side
@@ -122,7 +123,6 @@ Open:
 - the drift sequence meets the fault window with today's pipeline delays; its random part is the margin if those change
 - the locked top-level bench judges a core reset during an access by its own rule, not by the interface specification's row; it passes and was not changed
 - the two-engine revisions rely on the sign-off command's electrical check for a port that the tree stage's repair may leave without its buffer; they pass it
-- the mutant patches in tests/mutants, used by the record's equivalence proofs of two mutated designs, were not applied to the repaired RTL
 - the placer draws the last stages of engines 0 and 2's estimators toward the output unit in the middle band; timing is met, and no region constraint was tried
 - the metal revision's bench finds the fault that applies `enable` to each beat with one write of the drain run's sweep only; its register reset run alone does not see `SIDEBAND` reset to 0 (the workload run does); the unit benches do not run on the metal revision's RTL
 - the metal bench sees a read that clears `STATUS` bit 1 in the same cycle as a set only where a block waits exactly one cycle; the register port's unit bench checks it directly
