@@ -318,7 +318,7 @@ slice3-final-%: slice3-final-source $(SLICE3_FLOORPLAN)
 SLICE3_METAL_DESIGN := cde_slice3_metal
 SLICE3_METAL_DIR := build/$(SLICE3_METAL_DESIGN)
 SLICE3_METAL_SOURCE := $(SLICE3_METAL_DIR)/source
-SLICE3_METAL_PATCHES := $(SLICE3_FINAL_PATCHES) eco/sideband.patch eco/sideband_bench.patch
+SLICE3_METAL_PATCHES := $(SLICE3_FINAL_PATCHES) eco/sideband.patch eco/sideband_bench.patch eco/sideband_unit.patch
 SLICE3_METAL_MAKE = $(MAKE) DESIGN=$(SLICE3_DESIGN) BUILD_DIR=$(SLICE3_METAL_DIR) SETTINGS=flow/cde_slice3_settings.tcl \
     FLOORPLAN_SCRIPT=flow/final_floorplan.tcl FLOORPLAN_INPUTS=$(SLICE3_FLOORPLAN) BASE_FLOORPLAN=$(SLICE3_FLOORPLAN) \
     PLACE_INPUTS=flow/spares.tcl SPARE_CELLS=1 FINISH_SCRIPT=flow/port_eco.tcl TEST_ROOT=$(SLICE3_METAL_SOURCE) \

@@ -175,8 +175,9 @@ test-slice3-final: slice3-final slice3
 
 # METAL REVISION OF THE THREE-ENGINE SLICE
 # Its layout through detailed routing and GDS inside the three-engine slice's floorplan, its scan chains, the gate,
-# the comparison of its macros and grid with the slice's and the sign-off command's function checks. Equivalence of
-# its routed netlist runs in make signoff, to keep CI near half an hour.
+# the comparison of its macros and grid with the slice's, the sign-off command's function checks and the copy's
+# infrastructure unit benches, SIDEBAND among them. Equivalence of its routed netlist runs in make signoff, to keep CI
+# near half an hour.
 .PHONY: test-slice3-metal
 test-slice3-metal: slice3-metal-layout
 	$(SLICE3_METAL_MAKE) check-chains
@@ -186,6 +187,7 @@ test-slice3-metal: slice3-metal-layout
 	python3 checks/same_grid.py $(SLICE3_DIR)/8_final.def $(SLICE3_METAL_DIR)/8_final.def
 	signoff run signoff/$(SLICE3_METAL_DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/slice3_metal_function
+	sh $(SLICE3_METAL_SOURCE)/tests/unit/run_infrastructure.sh
 
 # SIGN-OFF
 # The whole sign-off of the six designs: the layouts to GDS from committed files, the comparison of the rebuilt
