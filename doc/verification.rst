@@ -457,6 +457,48 @@ each a patch on its copy, fail the bench (run slice3-metal-faults):
      - gaps: ``ID`` 0x0CDE0003
      - 6
 
+The unit benches of the register port and the output unit also run on the
+metal copy, with eco/sideband_unit.patch on top of the bench patches. The
+register port's bench then runs at three engines and expects ``ID``
+0x0CDE0103. Its new phases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - checks
+   * - ``regport_sideband``
+     - reset value 1 at the enable and on read-back, writes of fixed and
+       random values read back as bit 0 with bits 31:1 zero, the enable
+       equal to the written bit once the write is acknowledged, the
+       acknowledge two or more ``reg_clk`` cycles after the perform, writes
+       to nine other addresses (among them 0x00E, 0x106 and 0x806) leaving
+       it alone, and back-to-back writes and reads
+   * - ``regport_sideband_core_reset``
+     - 1 on the first read after a core reset, a write waiting for the core
+       reset performed after it, and 60 core resets at random points of a
+       ``SIDEBAND`` access
+   * - ``regport_sideband_register_reset``
+     - the old value after a register reset alone, a write performed before
+       the register reset kept although its acknowledge is cut, and 40
+       register resets at random points of a write
+   * - ``regport_sideband_enable_changes``
+     - over the whole run, the enable changes only on the ``clk`` edge that
+       ends a perform and is 1 in every cycle of a core reset
+
+The output unit's bench drives the enable at each of its five settings. It
+takes a block's load as the edge that launches the block's first FIFO read,
+and checks that a block loaded with enable 1 carries its own ``e`` and
+``l`` on beats 0 and 1, and one loaded with enable 0 carries zero on all 96
+beats, while the enable is inverted after every load, toggled at random
+and held low for eight frames. At three engines and a read latency of 3
+the load must come 6 to 20 edges before the block's beat 0. All 34 unit
+results pass on the metal copy. With the per-beat fault the five output
+sideband results fail (118 to 180 errors), and with ``SIDEBAND`` reset to
+0 the three register port phases ``regport_sideband``,
+``regport_sideband_core_reset`` and ``regport_sideband_enable_changes``
+fail (2, 26 and 1,670 errors; runs unit-sideband-1 and unit-sideband-faults-1).
+
 The mutant check on the metal copy, run beside the first ECO runs and
 before the sign-off, catches 26
 of 30 drawn mutants (2 more proved equivalent) and 17 of 20 in control
@@ -474,6 +516,12 @@ Weaknesses:
   up to about 50 ns to lock its phase.
 * The register reset run writes ``SIDEBAND`` to 0 before its first output
   block, so it does not catch a reset value of 0; the other eleven runs do.
-* The unit benches of the output unit and the register port are written for
-  the two-engine RTL and are not run on the metal revision's, so its enable
-  and decode have no unit test.
+* The random core and register reset trials of the register port's bench
+  accept either outcome where the specification allows both, so they add
+  little. The register port's bench runs at three engines only on the metal
+  copy, and reads the core's states through a probe bound inside the core,
+  because the simulator fails on those comparisons from outside the
+  three-engine core.
+* No unit bench crosses from the register port to the output unit, so the
+  20-cycle rule for a block after the acknowledge is checked in the unit
+  benches only in its two halves, and in whole by the top-level bench.

@@ -1082,3 +1082,23 @@ are not measured before the clock tree and routing.
      -
      -
      - rtl_repair (both NOT-EQUIVALENT at a macro input, control EQUIVALENT; no survivor replaced)
+   * - unit-sideband-1
+     - e897bf4
+     - register port and output unit unit benches on the three-engine metal copy with eco/sideband_unit.patch
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (34 passed, 0 failed)
+   * - unit-sideband-faults-1
+     - e897bf4
+     - the same benches with the per-beat and reset-to-0 faults, each on a fresh copy
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (5 and 3 results fail)

@@ -477,3 +477,46 @@ minutes at the measured pace: within six hours, but not the five aimed at.
 The command refuses ``--record`` with ``--release``, so no run of
 ``make signoff`` writes the record, and each design's figures are recorded
 in a run of their own.
+
+Unit benches on the metal copy
+------------------------------
+
+Built with the six patches of the metal revision, the register port's and
+the output unit's unit benches did not compile on its copy, because their
+``.*`` connections found no ``sideband_enable`` in the bench (6 of 12
+results without a result line). eco/sideband_unit.patch connects the new
+port and adds the phases that doc/verification.rst lists, and CI's fourth
+lane runs the copy's infrastructure script.
+
+Run unit-sideband-1 ran ``tests/unit/run_infrastructure.sh`` on a copy
+with the seven patches, at 4 build threads, in 41 s:
+
+.. code-block:: text
+
+   regport: PASS regport_sideband
+   regport: PASS regport_sideband_core_reset
+   regport: PASS regport_sideband_register_reset
+   regport: PASS regport_sideband_enable_changes
+   output_3_3: PASS output_sideband_latency3_engines3 (266 blocks with words, 92 without)
+   34 passed, 0 failed
+
+Run unit-sideband-faults-1 ran it again with two of the configuration's
+faults, each on a fresh copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - results that fail
+   * - the enable applied to each beat instead of each block
+     - the five ``output_sideband`` results, 118 to 180 errors
+   * - ``SIDEBAND`` reset to 0
+     - ``regport_sideband`` (2), ``regport_sideband_core_reset`` (26),
+       ``regport_sideband_enable_changes`` (1,670)
+
+The take gated by the enable and ``ID`` without the revision were tried
+in the benches' development on scratch copies and failed them too, but
+are not part of these two runs. The core reset's random trials accept
+either outcome where the specification allows both, and the 20-cycle rule
+after an acknowledge spans both units, so it stays with the top-level
+bench.
