@@ -1102,3 +1102,13 @@ are not measured before the clock tree and routing.
      -
      -
      - three_engine_metal (5 and 3 results fail)
+   * - ci-78d447f
+     - 78d447f (clean clone)
+     - rehearsal of .ci/run with an empty HOME, 4 threads and 4 sign-off jobs a lane, the fourth lane with the metal copy's unit benches
+     -
+     -
+     -
+     -
+     -
+     -
+     - three_engine_metal (passed; 34 minutes, 20.4 GB in use)

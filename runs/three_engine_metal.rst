@@ -520,3 +520,15 @@ are not part of these two runs. The core reset's random trials accept
 either outcome where the specification allows both, and the 20-cycle rule
 after an acknowledge spans both units, so it stays with the top-level
 bench.
+
+A rehearsal of ``.ci/run`` at 78d447f in a clean clone with an empty HOME
+(run ci-78d447f) ran these benches in the fourth lane and passed in 34
+minutes, with at most 20.4 GB in use on the machine (``free``'s used
+column, sampled every 20 s):
+
+.. code-block:: text
+
+   regport: PASS regport_sideband_enable_changes
+   output_3_3: PASS output_sideband_latency3_engines3 (266 blocks with words, 92 without)
+   34 passed, 0 failed
+   4 passed, 0 failed

@@ -135,7 +135,7 @@ Open:
 make test
 ```
 
-runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then builds `cde_slice3_metal`'s layout in the same floorplan and runs its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3`'s, `--only lock,design,bench` and the register port's and output unit's unit benches on its copy, with `SIDEBAND` and the output unit's enable. Rehearsals of `.ci/run` in clean clones with an empty HOME, with 4 threads and 4 sign-off jobs a lane: commit 7a98604 passed in 27 minutes alone, with at most 26.0 GB in use (run ci-7a98604). After the repair, a29261f failed after 15 minutes on the engine unit bench, which left the engines' new group activity input open (run ci-a29261f); 09e4069 mends it, and its logic lane alone passed in a clean clone in 10 minutes (run ci-logic-09e4069). The landing CI run of a2a9e14 passed in 37 minutes, and a rehearsal of 213345b passed in 37 minutes with at most 21.6 GB in use (run ci-213345b); the later commits change the README and the run list only. The other checks of the final and metal revisions and of the three-engine designs run in `make signoff`.
+runs what CI runs, in four lanes side by side. The layout lane builds the base and final revisions through detailed routing to GDS and the metal revision's ECO stage on the final revision's routed database, then runs the floorplan check with the scan chain check on the routed DEF, the early sign-off on each placed DEF, the slack and routing gate against `signoff/pending`, the comparison of each revision's macros and grid with the one it is built from, the scan, four-state, equivalence and clock checks on the base and equivalence of the final revision's last netlist. The logic lane runs the model's checks, the unit benches (the estimator's among them, and the register port's of the metal revision), `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only lock,design,bench` on the final and metal revisions. The third lane builds `cde_slice3` through detailed routing to GDS and runs its floorplan and scan chain checks, the early sign-off on its placed DEF, the gate, `--only lock,design,bench` and equivalence of its routed netlist. The fourth lane does the same for `cde_slice3_final`, with its port buffer ECO, and compares its macros and grid with `cde_slice3`'s, then builds `cde_slice3_metal`'s layout in the same floorplan and runs its scan chain check, the gate, the comparison of its macros and grid with `cde_slice3`'s, `--only lock,design,bench` and the register port's and output unit's unit benches on its copy, with `SIDEBAND` and the output unit's enable. Rehearsals of `.ci/run` in clean clones with an empty HOME, with 4 threads and 4 sign-off jobs a lane: commit 7a98604 passed in 27 minutes alone, with at most 26.0 GB in use (run ci-7a98604). After the repair, a29261f failed after 15 minutes on the engine unit bench, which left the engines' new group activity input open (run ci-a29261f); 09e4069 mends it, and its logic lane alone passed in a clean clone in 10 minutes (run ci-logic-09e4069). The landing CI run of a2a9e14 passed in 37 minutes, a rehearsal of 213345b passed in 37 minutes with at most 21.6 GB in use (run ci-213345b), and a rehearsal of 78d447f, the first with the metal copy's unit benches in the fourth lane, passed in 34 minutes with at most 20.4 GB in use (run ci-78d447f). The other checks of the final and metal revisions and of the three-engine designs run in `make signoff`.
 
 - `make all` builds the base revision to GDS, `make final` the final revision (the patches in `eco/` on a copy of the RTL and bench, laid out in the base's floorplan, with spare cells), `make metal` the metal revision (more patches on a copy of the final revision's sources, the ECO stage on the final revision's routed database, and the patched RTL synthesized for the equivalence checks), `make slice3` the three-engine slice (the patches in `derivative/` on a copy of the RTL and bench, laid out with `flow/cde_slice3_settings.tcl`), `make slice3-final` its final revision (the estimator's, the derivative's and both bench patches on a copy, laid out in `cde_slice3`'s floorplan, with the port buffer ECO as its last stage), `make slice3-metal` its metal revision (the patches in `eco/sideband*.patch` on a copy of the final revision's sources, laid out as the final revision is).
 - `make signoff` rebuilds the six designs from committed files, compares their routed DEFs with [runs/repair_layouts.txt](runs/repair_layouts.txt), runs the whole sign-off and the project's own checks on each: the base revision's sign-off beside the three-engine layouts, the final and metal revisions' one after the other, then the three three-engine designs one after the other, each with `--release`. No run of it writes `runs/signoff.csv`; `signoff run signoff/NAME.toml --record` does, for one design.
