@@ -2099,6 +2099,15 @@ then 36 to 43 minutes for each three-engine sign-off with its checks. Run
 one after the other, the two-engine revisions' sign-offs add about 25
 minutes, about 220 minutes in all.
 
+The release run release-3, at commit 78d447f under the same conditions,
+ran the schedule above whole and took 211 minutes: the six layouts in 20
+minutes, the base revision's sign-off to 43 minutes, the final revision's
+to 68 and the metal revision's to 93, then the three-engine sign-offs to
+128, 165 and 210 minutes. Memory in use on the machine (``free``'s used
+column, sampled every 20 s) peaked at 24.0 GB up to the metal revision's
+sign-off and at 34.6 GB in the last three-engine one, well inside the
+machine's 50.7 GB.
+
 The command refuses ``--record`` together with ``--release``, since a
 release compares its figures with the record. No run of ``make signoff``
 writes ``runs/signoff.csv``: each design's figures are recorded in a run of

@@ -307,8 +307,66 @@ lock check was N/A in this run; the runs above compared it and passed.
 
 Memory in use peaked at 47.9 GB, of the machine's 50.7 GB, in the first
 minutes of the final and metal revisions' sign-offs, which ran side by
-side. ``make signoff`` now runs them one after the other; that schedule has
-not been run as a whole.
+side. ``make signoff`` now runs them one after the other.
+
+Run release-3 ran the same command at commit 78d447f, again in a clean
+clone with an empty build folder and HOME, with that schedule. It ended
+with exit 0 after 211 minutes:
+
+.. code-block:: text
+
+   LAYOUT DIGEST PASS
+   SIGNOFF OPEN cde_slice (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN cde_slice_final (not signed off): 29 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF OPEN cde_slice_metal (not signed off): 29 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels
+   LAYOUT DIGEST PASS
+   SIGNOFF PASS cde_slice3: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cde_slice3_final: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS cde_slice3_metal: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The record check passed 20 of 20 items in all six sign-offs. The own checks
+passed on all six designs: six scan chain checks, six scan shift
+simulations with every chain passing, six four-state runs,
+twelve equivalence verdicts (with and without ``scan_en`` held at 0), and
+six each of the clock report, floorplan check and flow gate, with the grid
+comparison on the four designs built from another. The lock check was N/A
+for the same reason as in release-1. Sign-offs ended at these minutes of
+the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - sign-off ended
+     - peak in use
+   * - six layouts
+     - 20
+     -
+   * - ``cde_slice``
+     - 43
+     - 24.0 GB (up to minute 93)
+   * - ``cde_slice_final``
+     - 68
+     -
+   * - ``cde_slice_metal``
+     - 93
+     -
+   * - ``cde_slice3``
+     - 128
+     - 25.2 GB
+   * - ``cde_slice3_final``
+     - 165
+     - 31.3 GB
+   * - ``cde_slice3_metal``
+     - 210
+     - 34.6 GB
+
+Memory is the machine's in use (``free``'s used column), sampled every
+20 s, so a peak shorter than that can be missed; the earlier single runs
+sampled every 5 s. An earlier run of this schedule at 6400ab5 (release-2)
+also ended with exit 0, in 218 minutes, but the machine it ran on was shut
+down before its logs were read in full, so none of its figures is used
+here.
 
 Before and after
 ----------------

@@ -1112,3 +1112,23 @@ are not measured before the clock tree and routing.
      -
      -
      - three_engine_metal (passed; 34 minutes, 20.4 GB in use)
+   * - release-2
+     - 6400ab5 (clean clone)
+     - make signoff with the final and metal revisions' sign-offs one after the other
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (exit 0 in 218 minutes; its logs were lost with its machine before they were read in full, so none of its figures is used)
+   * - release-3
+     - 78d447f (clean clone)
+     - make signoff with the final and metal revisions' sign-offs one after the other: six layouts rebuilt from committed files into an empty build folder, whole sign-off and own checks of each
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_repair (digests equal; three-engine designs PASS under --release, slice revisions OPEN on mutants; 211 minutes, 34.6 GB in use)

@@ -15,7 +15,7 @@ This is the repair of two RTL faults in all six designs, after release 1.4 and t
 
 **The three three-engine designs are signed off: SIGNOFF PASS** on their repaired layouts, with every check passing: `cde_slice3` (signoff-38), `cde_slice3_final` (signoff-39) and `cde_slice3_metal` (signoff-40), each in `cde_slice3`'s outline and pins, and `cde_slice3_final` is the layout that goes to mask. `cde_slice3_metal`'s equivalence check, which the metal-only layout of release 1.4's netlist had left undecided on 72 registers, proves all 26,766 on the new layout, so its pending row is removed. The slice's three revisions end **SIGNOFF OPEN**, not signed off: every check passes except the mutant check, which catches 24 of 30 drawn mutants against a bar of 26 and stands in [signoff/pending](signoff/pending) with its reasons (signoff-34 to signoff-36). The project's own checks pass on all six layouts (runs repair-own-1 to repair-own-3). The three-engine figures come from layouts of commit 88a4c77 and the slice's revisions' from 193043a; the later flow changes act on the three-engine settings only.
 
-The release run release-1, one `make signoff` of all six designs at commit 9e23b53 in a clean clone with an empty build folder and an empty HOME, passed in 192 minutes: the six rebuilt routed DEFs equal [runs/repair_layouts.txt](runs/repair_layouts.txt), `cde_slice3`, `cde_slice3_final` and `cde_slice3_metal` end SIGNOFF PASS under `--release`, with their figures held to the record (record check 20 of 20 each), the slice's three revisions SIGNOFF OPEN on the mutant row alone, and the project's own checks pass on all six. In that clone, outside the project's working folder, the sign-off command found no lock to compare, so its lock check was N/A there; it passed in the working folder's runs (signoff-34 to signoff-40). The run reached 47.9 GB in use while the final and metal revisions' sign-offs ran side by side, so `make signoff` now runs them one after the other (about 25 minutes more, not yet measured in a release run). The RTL is frozen at commit a63a02e and repaired at 193043a; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
+The release run release-3, one `make signoff` of all six designs at commit 78d447f in a clean clone with an empty build folder and an empty HOME, passed in 211 minutes with at most 34.6 GB in use, running the final and metal revisions' sign-offs one after the other as `make signoff` now schedules them: the six rebuilt routed DEFs equal [runs/repair_layouts.txt](runs/repair_layouts.txt), `cde_slice3`, `cde_slice3_final` and `cde_slice3_metal` end SIGNOFF PASS under `--release`, every design's figures are held to the record (record check 20 of 20 each), the slice's three revisions end SIGNOFF OPEN on the mutant row alone, and the project's own checks pass on all six. In that clone, outside the project's working folder, the sign-off command found no lock to compare, so its lock check was N/A there; it passed in the working folder's runs (signoff-34 to signoff-40). The earlier release run release-1 at 9e23b53 ran the final and metal revisions' sign-offs side by side and reached 47.9 GB in use, which is why they now run one after the other. The RTL is frozen at commit a63a02e and repaired at 193043a; the final and metal revisions are the patches in [eco/](eco/), `cde_slice3` those in [derivative/](derivative/), and the three-engine revisions both sets, on copies of it.
 
 ## Changes since release 1.4
 
@@ -111,13 +111,13 @@ Closed:
 - the register reset and engine schedule repair in all six designs, each fault with a test that fails before the repair and passes after it (register port unit bench, three-engine drift sequence)
 - all six designs laid out again from the repaired RTL: `cde_slice3` (signoff-38), `cde_slice3_final` (signoff-39) and `cde_slice3_metal` (signoff-40) SIGNOFF PASS, the slice's three revisions SIGNOFF OPEN on their mutant row alone (signoff-34 to signoff-36); the project's own checks pass on all six layouts
 - release run release-1 at 9e23b53: all six designs rebuilt from committed files equal the recorded layouts, the three three-engine designs SIGNOFF PASS under `--release`, in 192 minutes
+- release run release-3 at 78d447f with the schedule of `make signoff` run whole, the final and metal revisions' sign-offs one after the other: the same results as release-1, in 211 minutes with at most 34.6 GB in use
 - `cde_slice3_metal`'s equivalence: on its new layout, synthesized from the patched RTL, the sign-off command proves all 26,766 registers (signoff-40), and the pending row of the metal-only layout is removed
 - port clock buffers of the three-engine designs chosen within a slew bound at the tree stage, so the 24-register output groups stay under the clock slew limit
 - unit benches of the three-engine metal revision's `SIDEBAND` register and the output unit's enable (eco/sideband_unit.patch), run on its copy in CI: 34 results pass (unit-sideband-1), and the per-beat and reset-to-0 faults fail them (unit-sideband-faults-1)
 - the equivalence proofs of the two mutated designs in tests/mutants, run again on the repaired RTL: both differ only at a macro input that no output reads, as before, and a control with their parameters alone proves equal (mutant-proof-2), so no survivor is replaced
 
 Open:
-- the schedule of `make signoff` with the final and metal revisions' sign-offs one after the other has not been run as a whole; release-1 ran them side by side
 - `cde_slice3_metal`'s hold slack is +3.5 ps at FF in sign-off (`smp_data[43]` to its port register), against +6.8 ps in the flow's extraction; it passes, with the least margin of the six designs
 - the mutant check of the slice's three revisions: 24 of 30 against a bar of 26, with six survivors. Five are those of earlier releases; the sixth holds engine 0's term of the group activity at 0, which engine 1's term covers by reasoning, not by a proof, and no test was found that reaches it ([signoff/pending](signoff/pending))
 - a fall of `reg_rst_n` inside a flop's setup window of a `reg_clk` edge counts as after the following edge, so a cut access can still be acknowledged on that edge; the unit bench places every fall 0.3 ns or more after an edge
